@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan of Biberach-RSM was read against the requirements by readers who
+had no part in it, each working concrete cases through it step by step. The
+table keeps every finding with its failing case, its severity, the fix that
+was made and the test or run that covers it. Runs are named by their
+testbench plusargs (``test=NAME``) or by their record in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The mapper interleaves entries symbol by symbol, so an entry's next
+       narrowband-symbol can run on another lane. With only the block-start
+       scrambler state saved, symbol 2 restarted at bit 0, and stepping
+       forward took up to 59 cycles against 54.
+     - serious
+     - Context row 64 + s holds the running scrambler state, written back
+       after each narrowband-symbol. Row s holds the subframe's DMRS seed.
+       The jump engine fills both in a setup phase at 64 steps a cycle.
+     - ``test=basic``: one QPSK timeline over a block of four subframes and
+       one 16QAM timeline, bit-exact against the model on every symbol
+   * - R2
+     - The loser of a narrowband claim skipped the subframe without counting
+       it, so its timeline ran on after the UE had stopped.
+     - serious
+     - A loser sends nothing but counts the subframe. Invalid subframes
+       still do not count.
+     - ``test=collide``: two hopping timelines that collide every second
+       hop interval; winner, empty subframe and end subframe of each
+   * - R3
+     - A 16QAM grant on six PRBs needs more bits than a 2,048-bit slot
+       holds, and lane reads ran into the next slot.
+     - serious
+     - A grant is checked against its codeword's length and discarded if it
+       does not fit. Lane reads never leave the slot. The interface states
+       the 16QAM PRB limit.
+     - ``test=oversize``: an oversized grant sends nothing; the largest
+       legal grants map fully
+   * - R4
+     - The coder rewrote slot 5 while entry 3 still repeated from it, and an
+       entry could start on a half-written slot.
+     - serious
+     - Each slot is empty, writing, full or bound. A header for a bound slot
+       waits with ``cw_ready`` low. An entry sends only from a bound slot.
+     - ``test=slots``: a header for a bound slot stalls and lands after the
+       timeline ends; a grant that starts before its codeword is complete
+       sends nothing until it is
+   * - R5
+     - A reset of ``clk_core`` alone in mid-codeword made the store read a
+       data word as a header, a cut narrowband-symbol had no ``re_last``,
+       ``cmd_ready`` was high at the first edge of a reset, and a gated entry
+       kept its valid bit through reset.
+     - serious
+     - Framing lives in the coder domain with a header flag through the
+       FIFO. Ready and valid outputs are gated by the reset synchronizer
+       outputs. ``re_tag`` carries the beat index. The synchronized reset
+       enters every clock-gate enable.
+     - ``test=reset_core`` and ``test=reset_coder``, each in mid-traffic
+       with a transfer in the first cycle after release
+   * - R6
+     - A list of one entry restored its scrambler state through the context
+       SRAM between symbols, so starts came every 21 cycles against 18.
+     - serious
+     - Consecutive narrowband-symbols of one entry stay in the same lane,
+       which continues without a restore.
+     - ``test=workload``: ``FIGURE symbol_cycles`` over lists of one to five
+       entries, with bank conflicts
+   * - R7
+     - Counted from the mapper taking an entry off its list, the first RE
+       reached ``re_data`` at cycle 12 or 13, so the claimed reserve did not
+       exist.
+     - serious
+     - The start is defined as the cycle that takes the narrowband-symbol
+       off the list and issues its first read. The planned path is nine
+       cycles, and the output register is the skid buffer's main register.
+     - RTL assertion in ``rsm_mapper`` on the latency, hit by every run
+   * - R8
+     - The claim registered one-hot requests over all 96 narrowbands, which
+       alone exceeded the block's size at 96 entries.
+     - serious
+     - Only entries of the named cell request, from a 4-bit narrowband,
+       over that cell's 16 narrowbands.
+     - first synthesis, cell count by module in ``runs/``
+   * - R9
+     - At H = 120 um the vertical arm could not hold six macros on its north
+       edge with pin channels and still hold the window.
+     - serious
+     - Five macros a row (about 116 um), so H is at least 118 um. The
+       window fence stops short of the inner corner.
+     - floorplan run at the first synthesis's H, with its picture; the
+       floorplan check in CI
+   * - R10
+     - Static IR drop judged with the block fed along all its M7 pins reads
+       under 1% whatever the grid.
+     - serious
+     - Feed points where the SoC's M8 straps cross the M7 pins, at the pitch
+       that the integration notes require. The block aims at 1.5%.
+     - sign-off ``ir`` with those sources (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An entry that loses its claim in the first subframe of a scrambling
+       block and wins the next one was to load a block-start value that was
+       never computed, and sent the previous block's or the slot's previous
+       user's scrambling.
+     - serious
+     - The jump engine computes the scrambler state from the block's
+       c_init at every subframe for every listed entry, so no saved value
+       can be stale.
+     - ``test=scramble``
+   * - S2
+     - A grant for a slot still bound to another timeline either stalled
+       the command stream for its codeword's length check (a deadlock) or
+       checked against the old codeword.
+     - serious
+     - A grant is accepted without its codeword. It binds the slot at a
+       subframe step once the old timeline has ended and the new codeword
+       is complete, and the length check is made there. The command stream
+       never waits for a codeword.
+     - ``test=slots``
+   * - S3
+     - With ``re_ready`` low for 20 cycles, an entry's next narrowband-symbol
+       on another lane could start before the previous lane had written back
+       its scrambler state.
+     - serious
+     - The mapper holds an entry's start on a new lane while its write-back
+       is pending. The write-back does not wait for the RE bus.
+     - ``test=backpressure +stall=long``
+   * - S4
+     - A grant at a full window could hold ``cmd_ready`` low for good, since
+       entries end only on SUBFRAME packets behind it.
+     - serious
+     - A grant that finds no free entry is consumed and discarded. L2 keeps
+       its outstanding grants within ``WINDOW_ENTRIES``.
+     - ``test=config`` (full window)
+   * - S5
+     - Retuning was decided against the previous transmitted subframe, which
+       missed a retune after lost subframes and blanked a needless one.
+     - moderate
+     - The decision compares with the narrowband of the previous valid
+       subframe, whether it was sent, lost or unfilled.
+     - ``test=collide``
+   * - S6
+     - It was open whether invalid subframes advance the hopping interval
+       and the scrambling block.
+     - moderate
+     - Both follow the absolute subframe number, invalid subframes
+       included. Only the repetition count skips them.
+     - ``test=collide`` and ``test=scramble``

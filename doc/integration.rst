@@ -1,0 +1,96 @@
+Integration notes
+=================
+
+Biberach-RSM is a flat hard block. The baseband SoC places four copies,
+each beside its channel coder and its precoder and IFFT neighbor. This page
+gives what you need to place, clock, reset and feed one copy, and the views
+that come with each revision.
+
+Outline and pins
+----------------
+
+The outline is an L: a rectangle of W by H with W = 2H, less its north-east
+quadrant, which is left for the cell timing unit. The figures of the current
+outline are in the plan (doc/plan.rst, Floorplan). Signal pins lie on M4 and
+M5 on two edges only.
+
+=============================================  =========  ==============================
+Pins                                           Edge       Position
+=============================================  =========  ==============================
+``cmd_*``, ``clk_core``, ``rst_core_n``        west       upper half
+``scan_en``, ``scan_mode``, ``scan_in[15:0]``  west       middle
+``cw_*``, ``clk_coder``, ``rst_coder_n``       west       lower half
+``re_*``                                       south      under the output stage, east
+``scan_out[15:0]``                             south      west of the RE pins
+=============================================  =========  ==============================
+
+The north edge, the east edge and both notch edges carry no pins. Signal
+routing inside the block uses M1 to M7. M8 and M9 are free for the SoC over
+the whole outline.
+
+Clocks
+------
+
+=============  ===========  ===========  =========================================
+Clock          Frequency    Period       Source
+=============  ===========  ===========  =========================================
+``clk_core``   983.04 MHz   1,017.3 ps   32 times the 30.72 MHz sample clock
+``clk_coder``  737.28 MHz   1,356.3 ps   the channel coder's clock
+=============  ===========  ===========  =========================================
+
+The two clocks are asynchronous to each other. The only crossing is the
+codeword FIFO, with Gray-coded pointers and two-stage synchronizers, so you
+must time the two clocks as unrelated. In scan shift both clock pins run at
+100 MHz from the tester. Port timing counts from the mean clock arrival at
+the block's port registers, which lie within 30 ps of that mean. The Liberty
+view gives each port's budget against the clock pin.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_coder_n`` are active low and may be asserted at any
+time, with no relation to the clocks. Each is released inside the block by
+its own reset synchronizer, so you need not align the release with a clock
+edge. Keep each reset asserted for at least four cycles of its own clock,
+with the clock running. At power-up assert both and release them in either
+order. The codeword port stays closed until both domains are out of reset.
+
+A reset of one domain alone is allowed during traffic. Its effect on the
+ports is given in the interface (doc/interface.rst, Resets). After a core
+reset, L2 must start again at a packet boundary and send its CELL packets
+again.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and ground, ``VSS``, at 0.63 to 0.77 V.
+Its supply pins are the vertical M7 straps of its own grid. The block does
+not draw current along the whole of those straps. You must feed it from the
+SoC's M8 straps, which cross the M7 pins, with VDD and VSS straps alternating
+at a pitch of no more than 20 um for each net over the whole outline, and a
+via stack at every crossing. The static IR drop limit of 3% per rail is
+shared between the levels, because the drops add: the block is designed for
+1.5% from those feed points, which leaves 1.5% for the SoC's own mesh down
+to M8.
+
+Views
+-----
+
+Each revision (base and final) is handed over with these views, built by
+``make views``:
+
+===================  ============================================
+View                 Contents
+===================  ============================================
+GDS                  the full layout, cells and macros as instances
+LEF                  abstract with pins, obstructions on M1 to M7
+Liberty              timing at SS and FF, one file per corner
+Verilog netlist      the final netlist, scan chains stitched
+SPEF                 extracted parasitics of the final layout
+SDC                  ``func`` and ``shift`` constraints of the block
+===================  ============================================
+
+The Liberty views are written in one session per corner, because with
+several corners loaded the fast view takes the slow clock-to-output and
+hides hold misses at the top. The SRAM macros have typical views only, so
+figures through them carry a 10% derate and are estimates.

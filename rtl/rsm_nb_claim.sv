@@ -1,0 +1,45 @@
+// Narrowband claim
+module rsm_nb_claim #(
+  parameter int ENTRIES = 64
+) (
+  input  logic clk,
+  input  logic claim,
+  input  logic [ENTRIES-1:0] request,
+  input  logic [ENTRIES-1:0][3:0] narrowband,
+  output logic [ENTRIES-1:0] win
+);
+
+  logic [15:0][ENTRIES-1:0] wants;
+  logic [15:0][ENTRIES-1:0] taken_below;
+  logic [ENTRIES-1:0] win_next;
+
+  // decode requests per narrowband
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        wants[n][e] = request[e] & (narrowband[e] == 4'(n));
+      end
+    end
+  end
+
+  // lowest requesting entry wins each narrowband
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      taken_below[n][0] = 1'b0;
+      for (int e = 1; e < ENTRIES; e++) begin
+        taken_below[n][e] = taken_below[n][e-1] | wants[n][e-1];
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      win_next[e] = request[e] & !taken_below[narrowband[e]][e];
+    end
+  end
+
+  // write every grant in the claim cycle
+  always_ff @(posedge clk) begin
+    if (claim) begin
+      win <= win_next;
+    end
+  end
+
+endmodule

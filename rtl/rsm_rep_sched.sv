@@ -1,0 +1,453 @@
+// Repetition scheduler
+module rsm_rep_sched
+  import rsm_pkg::*;
+#(
+  parameter int ENTRIES = 64
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // grants from ingest
+  input  logic grant_valid,
+  input  logic [2:0] grant_cell,
+  input  logic [5:0] grant_slot,
+  input  logic [13:0] grant_start,
+  input  logic [11:0] grant_reps,
+  input  logic [3:0] grant_nb,
+  input  logic grant_hop_en,
+  input  logic grant_qam16,
+  input  logic [2:0] grant_start_sym,
+  input  logic [15:0] grant_rnti,
+  input  logic [2:0] grant_prb_start,
+  input  logic [2:0] grant_prb_num,
+
+  // subframe step from ingest, with the settings of its cell
+  input  logic step_valid,
+  input  logic [2:0] step_cell,
+  input  logic [13:0] step_n_abs,
+  input  logic [8:0] step_cell_id,
+  input  logic [3:0] step_hop_offset,
+  input  logic step_hop_four,
+  input  logic [1:0] step_hop_int,
+  input  logic [1:0] step_blk_len,
+  input  logic [9:0] step_invalid,
+  output logic step_done,
+
+  // slot control in the codeword store
+  output logic [5:0] query_slot,
+  input  logic [1:0] query_state,
+  input  logic [11:0] query_length,
+  output logic hold_admission,
+  output logic bind_valid,
+  output logic [5:0] bind_slot,
+  output logic release_valid,
+  output logic [5:0] release_slot,
+
+  // transmission list to the mapper
+  output logic sf_start,
+  output sf_info_t sf_info,
+  output logic list_push,
+  output list_entry_t list_entry,
+  output logic list_end,
+  input  logic sf_done
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    MOD_SF,
+    MOD_BLOCK,
+    MOD_CRS,
+    UPDATE,
+    BIND_PICK,
+    BIND_QUERY,
+    BIND_CHECK,
+    CLAIM,
+    LIST_PICK,
+    LIST_PUSH,
+    WAIT_MAPPER,
+    RELEASE_PICK,
+    RELEASE_SEND,
+    FREE
+  } state_t;
+
+  state_t state;
+
+  // entry outputs
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_bind_candidate;
+  logic [ENTRIES-1:0] entry_claim_request;
+  logic [ENTRIES-1:0] entry_release_needed;
+  logic [ENTRIES-1:0][5:0] entry_slot;
+  logic [ENTRIES-1:0][3:0] entry_nb;
+  logic [ENTRIES-1:0][3:0] entry_first_sym;
+  logic [ENTRIES-1:0] entry_qam16;
+  logic [ENTRIES-1:0][2:0] entry_start_sym;
+  logic [ENTRIES-1:0][15:0] entry_rnti;
+  logic [ENTRIES-1:0][2:0] entry_prb_start;
+  logic [ENTRIES-1:0][2:0] entry_prb_num;
+
+  // entry controls
+  logic [ENTRIES-1:0] load;
+  logic [ENTRIES-1:0] bind_set;
+  logic [ENTRIES-1:0] drop_set;
+  logic step_update;
+  logic release_free;
+  logic claim;
+  logic [ENTRIES-1:0] win;
+
+  // step context
+  logic [2:0] step_cell_q;
+  logic [13:0] n_abs;
+  logic [8:0] cell_id;
+  logic [3:0] hop_offset;
+  logic hop_four;
+  logic [1:0] hop_int;
+  logic [1:0] blk_len;
+  logic [9:0] invalid;
+  logic [3:0] sf10;
+  logic [3:0] blk_sf10;
+  logic [1:0] crs_shift;
+  logic valid_sf;
+  logic [3:0] hop_add;
+
+  // remainder engine
+  logic [13:0] mod_value;
+  logic [13:0] mod_divisor;
+  logic [3:0] mod_count;
+  logic [13:0] mod_reduced;
+
+  // scans
+  logic [ENTRIES-1:0] done_mask;
+  logic [INDEX_BITS-1:0] pick;
+  logic [ENTRIES-1:0] pending;
+  logic pending_any;
+  logic [INDEX_BITS-1:0] pending_first;
+  logic [12:0] need_bits;
+  logic [12:0] need_bits_q;
+  logic [7:0] res_per_prb;
+
+  // free entry for a grant
+  logic free_any;
+  logic [INDEX_BITS-1:0] free_first;
+
+  always_comb begin
+    free_any = 1'b0;
+    free_first = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        free_any = 1'b1;
+        free_first = INDEX_BITS'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    load = '0;
+    if (grant_valid & free_any) begin
+      load[free_first] = 1'b1;
+    end
+  end
+
+  // window entries
+  for (genvar e = 0; e < ENTRIES; e++) begin : u_entry
+    rsm_window_entry u_window_entry (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(load[e]),
+      .load_cell(grant_cell),
+      .load_slot(grant_slot),
+      .load_start(grant_start),
+      .load_reps(grant_reps),
+      .load_nb(grant_nb),
+      .load_hop_en(grant_hop_en),
+      .load_qam16(grant_qam16),
+      .load_start_sym(grant_start_sym),
+      .load_rnti(grant_rnti),
+      .load_prb_start(grant_prb_start),
+      .load_prb_num(grant_prb_num),
+      .step_update(step_update),
+      .step_cell(step_cell_q),
+      .step_n_abs(n_abs),
+      .step_valid_sf(valid_sf),
+      .step_hop_add(hop_add),
+      .bind_set(bind_set[e]),
+      .drop_set(drop_set[e]),
+      .release_free(release_free),
+      .valid(entry_valid[e]),
+      .bind_candidate(entry_bind_candidate[e]),
+      .claim_request(entry_claim_request[e]),
+      .release_needed(entry_release_needed[e]),
+      .slot(entry_slot[e]),
+      .nb_now(entry_nb[e]),
+      .first_sym(entry_first_sym[e]),
+      .qam16(entry_qam16[e]),
+      .start_sym(entry_start_sym[e]),
+      .rnti(entry_rnti[e]),
+      .prb_start(entry_prb_start[e]),
+      .prb_num(entry_prb_num[e])
+    );
+  end
+
+  // narrowband claim
+  rsm_nb_claim #(.ENTRIES(ENTRIES)) u_claim (
+    .clk(clk),
+    .claim(claim),
+    .request(entry_claim_request),
+    .narrowband(entry_nb),
+    .win(win)
+  );
+
+  // pending work for the scan in this state
+  always_comb begin
+    case (state)
+      BIND_PICK: pending = entry_bind_candidate & ~done_mask;
+      LIST_PICK: pending = win & ~done_mask;
+      RELEASE_PICK: pending = entry_release_needed & ~done_mask;
+      default: pending = '0;
+    endcase
+  end
+
+  always_comb begin
+    pending_any = 1'b0;
+    pending_first = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (pending[e]) begin
+        pending_any = 1'b1;
+        pending_first = INDEX_BITS'(e);
+      end
+    end
+  end
+
+  // bits a grant needs in one subframe
+  always_comb begin
+    case (entry_start_sym[pick])
+      3'd1: res_per_prb = 8'd132;
+      3'd2: res_per_prb = 8'd120;
+      3'd3: res_per_prb = 8'd108;
+      3'd4: res_per_prb = 8'd96;
+      default: res_per_prb = 8'd144;
+    endcase
+  end
+
+  assign need_bits = ((13'(res_per_prb) * 13'(entry_prb_num[pick])) << (entry_qam16[pick] ? 2 : 1));
+
+  // remainder step
+  assign mod_reduced = (mod_value >= mod_divisor) ? mod_value - mod_divisor : mod_value;
+
+  // hop of this subframe
+  logic [1:0] hop_index;
+  assign hop_index = 2'(n_abs >> hop_int) & (hop_four ? 2'd3 : 2'd1);
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      step_update <= 1'b0;
+      claim <= 1'b0;
+      release_free <= 1'b0;
+      step_done <= 1'b0;
+      sf_start <= 1'b0;
+      list_push <= 1'b0;
+      list_end <= 1'b0;
+      bind_valid <= 1'b0;
+      release_valid <= 1'b0;
+      bind_set <= '0;
+      drop_set <= '0;
+      done_mask <= '0;
+    end else begin
+      step_update <= 1'b0;
+      claim <= 1'b0;
+      release_free <= 1'b0;
+      step_done <= 1'b0;
+      sf_start <= 1'b0;
+      list_push <= 1'b0;
+      list_end <= 1'b0;
+      bind_valid <= 1'b0;
+      release_valid <= 1'b0;
+      bind_set <= '0;
+      drop_set <= '0;
+      case (state)
+        IDLE: begin
+          if (step_valid) begin
+            step_cell_q <= step_cell;
+            n_abs <= step_n_abs;
+            cell_id <= step_cell_id;
+            hop_offset <= step_hop_offset;
+            hop_four <= step_hop_four;
+            hop_int <= step_hop_int;
+            blk_len <= step_blk_len;
+            invalid <= step_invalid;
+            mod_value <= step_n_abs;
+            mod_divisor <= 14'd5120;
+            mod_count <= 4'd9;
+            state <= MOD_SF;
+          end
+        end
+
+        // n_abs mod 10, then the block start mod 10, then cell_id mod 3
+        MOD_SF: begin
+          mod_value <= mod_reduced;
+          mod_divisor <= mod_divisor >> 1;
+          mod_count <= mod_count - 4'd1;
+          if (mod_count == 4'd0) begin
+            sf10 <= mod_reduced[3:0];
+            mod_value <= n_abs & ~((14'd1 << blk_len) - 14'd1);
+            mod_divisor <= 14'd5120;
+            mod_count <= 4'd9;
+            state <= MOD_BLOCK;
+          end
+        end
+
+        MOD_BLOCK: begin
+          mod_value <= mod_reduced;
+          mod_divisor <= mod_divisor >> 1;
+          mod_count <= mod_count - 4'd1;
+          if (mod_count == 4'd0) begin
+            blk_sf10 <= mod_reduced[3:0];
+            mod_value <= {5'd0, cell_id};
+            mod_divisor <= 14'd384;
+            mod_count <= 4'd7;
+            state <= MOD_CRS;
+          end
+        end
+
+        MOD_CRS: begin
+          mod_value <= mod_reduced;
+          mod_divisor <= mod_divisor >> 1;
+          mod_count <= mod_count - 4'd1;
+          if (mod_count == 4'd0) begin
+            crs_shift <= mod_reduced[1:0];
+            valid_sf <= !invalid[sf10];
+            hop_add <= (hop_index[0] ? hop_offset : 4'd0) + (hop_index[1] ? {hop_offset[2:0], 1'b0} : 4'd0);
+            step_update <= 1'b1;
+            state <= UPDATE;
+          end
+        end
+
+        UPDATE: begin
+          done_mask <= '0;
+          state <= BIND_PICK;
+        end
+
+        // bind scan, one candidate at a time in entry order
+        BIND_PICK: begin
+          if (pending_any) begin
+            pick <= pending_first;
+            state <= BIND_QUERY;
+          end else begin
+            claim <= 1'b1;
+            state <= CLAIM;
+          end
+        end
+
+        BIND_QUERY: begin
+          need_bits_q <= need_bits;
+          state <= BIND_CHECK;
+        end
+
+        BIND_CHECK: begin
+          done_mask[pick] <= 1'b1;
+          if (query_state == SLOT_FULL) begin
+            if (need_bits_q <= {1'b0, query_length}) begin
+              bind_valid <= 1'b1;
+              bind_slot <= entry_slot[pick];
+              bind_set[pick] <= 1'b1;
+            end else begin
+              release_valid <= 1'b1;
+              release_slot <= entry_slot[pick];
+              drop_set[pick] <= 1'b1;
+            end
+          end
+          state <= BIND_PICK;
+        end
+
+        CLAIM: begin
+          done_mask <= '0;
+          sf_start <= 1'b1;
+          sf_info.cell_index <= step_cell_q;
+          sf_info.n_abs <= n_abs;
+          sf_info.sf10 <= sf10;
+          sf_info.blk_sf10 <= blk_sf10;
+          sf_info.cell_id <= cell_id;
+          sf_info.crs_shift <= crs_shift;
+          state <= LIST_PICK;
+        end
+
+        // transmission list in entry order
+        LIST_PICK: begin
+          if (pending_any) begin
+            pick <= pending_first;
+            done_mask[pending_first] <= 1'b1;
+            state <= LIST_PUSH;
+          end else begin
+            list_end <= 1'b1;
+            state <= WAIT_MAPPER;
+          end
+        end
+
+        LIST_PUSH: begin
+          list_push <= 1'b1;
+          list_entry.entry <= 7'(pick);
+          list_entry.slot <= entry_slot[pick];
+          list_entry.nb <= entry_nb[pick];
+          list_entry.prb_start <= entry_prb_start[pick];
+          list_entry.prb_num <= entry_prb_num[pick];
+          list_entry.qam16 <= entry_qam16[pick];
+          list_entry.first_sym <= entry_first_sym[pick];
+          list_entry.rnti <= entry_rnti[pick];
+          state <= LIST_PICK;
+        end
+
+        WAIT_MAPPER: begin
+          if (sf_done) begin
+            done_mask <= '0;
+            state <= RELEASE_PICK;
+          end
+        end
+
+        // empty the slots of ended timelines
+        RELEASE_PICK: begin
+          if (pending_any) begin
+            pick <= pending_first;
+            done_mask[pending_first] <= 1'b1;
+            state <= RELEASE_SEND;
+          end else begin
+            release_free <= 1'b1;
+            state <= FREE;
+          end
+        end
+
+        RELEASE_SEND: begin
+          release_valid <= 1'b1;
+          release_slot <= entry_slot[pick];
+          state <= RELEASE_PICK;
+        end
+
+        FREE: begin
+          step_done <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign query_slot = entry_slot[pick];
+
+  // hold header admission from the update until the last bind has landed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_admission <= 1'b0;
+    end else begin
+      hold_admission <= state == UPDATE || state == BIND_PICK || state == BIND_QUERY || state == BIND_CHECK;
+    end
+  end
+
+endmodule

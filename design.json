@@ -19,27 +19,77 @@
     "rtl/rsm_re_out.sv",
     "rtl/rsm.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 1.017253, "target_ns": 1.017253},
-    {"port": "clk_coder", "period_ns": 1.356337, "target_ns": 1.356337}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_coder_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.017253,
+      "target_ns": 1.017253
+    },
+    {
+      "port": "clk_coder",
+      "period_ns": 1.356337,
+      "target_ns": 1.356337
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_coder_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rsm_tb",
-    "files": ["tb/rsm_tb.sv"],
+    "files": [
+      "tb/rsm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=collide",
+      "+test=slots",
+      "+test=oversize",
+      "+test=backpressure +stall=long",
+      "+test=fifo +cwgap=3",
+      "+test=config +stall=random",
+      "+test=reset_core",
+      "+test=reset_coder",
+      "+test=scramble"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rsm_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rsm_func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rsm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

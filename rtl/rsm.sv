@@ -220,7 +220,8 @@ module rsm
     .list_push(list_push),
     .list_entry(list_entry),
     .list_end(list_end),
-    .sf_done(sf_done)
+    .sf_done(sf_done),
+    .bus_idle(re_idle)
   );
 
   // mapper and lanes
@@ -254,6 +255,8 @@ module rsm
   );
 
   // RE bus
+  logic re_idle;
+
   rsm_re_out u_re_out (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -267,7 +270,8 @@ module rsm
     .re_data(re_data),
     .re_last(re_last),
     .re_tag(re_tag),
-    .re_ready(re_ready)
+    .re_ready(re_ready),
+    .idle(re_idle)
   );
 
   // scan chains are stitched after placement

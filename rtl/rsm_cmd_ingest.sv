@@ -57,6 +57,9 @@ module rsm_cmd_ingest (
   logic [1:0][64:0] queue;
   logic [1:0] queue_count;
   logic ready_q;
+  logic push_first;
+  logic subframe_hold;
+  logic subframe_hold_next;
   logic push;
   logic pop;
   logic [63:0] word;
@@ -69,17 +72,27 @@ module rsm_cmd_ingest (
   assign word_last = queue[0][64];
   assign cmd_ready = ready_q & rst_async_n;
 
+  // Close the port behind a SUBFRAME word until its subframe has left the
+  // RE bus, so that no later packet is taken while it is being sent.
+  assign subframe_hold_next = (subframe_hold & !step_done) | (push & push_first & (cmd_data[63:60] == TYPE_SUBFRAME));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
       ready_q <= 1'b0;
+      push_first <= 1'b1;
+      subframe_hold <= 1'b0;
     end else begin
       case ({push, pop})
         2'b10: queue_count <= queue_count + 2'd1;
         2'b01: queue_count <= queue_count - 2'd1;
         default: queue_count <= queue_count;
       endcase
-      ready_q <= (queue_count + {1'b0, push} - {1'b0, pop}) < 2'd2;
+      if (push) begin
+        push_first <= cmd_last;
+      end
+      subframe_hold <= subframe_hold_next;
+      ready_q <= ((queue_count + {1'b0, push} - {1'b0, pop}) < 2'd2) & !subframe_hold_next;
     end
   end
 

@@ -14,7 +14,8 @@ module rsm_re_out
   output logic [127:0] re_data,
   output logic re_last,
   output logic [TAG_BITS-1:0] re_tag,
-  input  logic re_ready
+  input  logic re_ready,
+  output logic idle
 );
 
   logic out_valid;
@@ -29,6 +30,7 @@ module rsm_re_out
   assign re_valid = out_valid & rst_async_n;
 
   assign beat_ready = !skid_valid;
+  assign idle = !out_valid & !skid_valid;
   assign accept = beat_valid & !skid_valid;
   assign out_free = !out_valid | (re_valid & re_ready);
 

@@ -50,7 +50,8 @@ module rsm_rep_sched
   output logic list_push,
   output list_entry_t list_entry,
   output logic list_end,
-  input  logic sf_done
+  input  logic sf_done,
+  input  logic bus_idle
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
@@ -427,9 +428,12 @@ module rsm_rep_sched
           state <= RELEASE_PICK;
         end
 
+        // wait for the last beat to leave the RE bus
         FREE: begin
-          step_done <= 1'b1;
-          state <= IDLE;
+          if (bus_idle) begin
+            step_done <= 1'b1;
+            state <= IDLE;
+          end
         end
 
         default: begin

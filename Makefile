@@ -1,0 +1,45 @@
+# Biberach-RSM build
+
+SHELL := /bin/bash
+JOBS ?= 4
+
+include flow/flow.mk
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_MODELS := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_L.sv
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_DIR := build/sim
+PERIOD_NS := 1.017253
+
+.PHONY: all cases sim test lint clean
+
+all: place_timing
+
+# Regenerate the test cases from the reference model
+cases:
+	python3 model/rsm_model.py
+	python3 model/gen_cases.py
+
+# Build the bench once and run every run of design.json
+$(SIM_DIR)/Vrsm_tb: $(DESIGN_FILES) $(SIM_MODELS) tb/rsm_tb.sv
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -O2 -j $(JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Irtl --top-module rsm_tb --Mdir $(SIM_DIR)/obj -o ../Vrsm_tb \
+	  $(DESIGN_FILES) $(SIM_MODELS) tb/rsm_tb.sv > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
+
+sim: $(SIM_DIR)/Vrsm_tb
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  args=$${run//,/ }; \
+	  log=$(SIM_DIR)/$${run//[+=,]/_}.log; \
+	  ./$(SIM_DIR)/Vrsm_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  result=$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$args: $${result:-no verdict}"; \
+	  grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || fail=1; \
+	done; exit $$fail
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Irtl \
+	  $(DESIGN_FILES) $(SIM_MODELS) --top-module rsm
+
+clean:
+	rm -rf build/*

@@ -2,7 +2,7 @@
 module rsm
   import rsm_pkg::*;
 #(
-  parameter int WINDOW_ENTRIES = 64
+  parameter int WINDOW_ENTRIES = 48
 ) (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -174,6 +174,7 @@ module rsm
   );
 
   // repetition scheduler
+  logic re_idle;
   logic sf_start;
   sf_info_t sf_info;
   logic list_push;
@@ -255,8 +256,6 @@ module rsm
   );
 
   // RE bus
-  logic re_idle;
-
   rsm_re_out u_re_out (
     .clk(clk_core),
     .rst_n(core_rst_n),

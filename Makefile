@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 JOBS ?= 4
+.DEFAULT_GOAL := all
 
 include flow/flow.mk
 
@@ -12,6 +13,8 @@ SIM_DIR := build/sim
 PERIOD_NS := 1.017253
 
 .PHONY: all cases sim test lint clean
+
+CI_OUT := build/ci
 
 all: place_timing
 
@@ -36,6 +39,26 @@ sim: $(SIM_DIR)/Vrsm_tb
 	  echo "$$args: $${result:-no verdict}"; \
 	  grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || fail=1; \
 	done; exit $$fail
+
+# CI set: function checks in the background while the flow runs to placement
+test:
+	@mkdir -p $(CI_OUT)
+	@echo "function checks: lock, design, bench, mutants"
+	@signoff run signoff/rsm.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1 & \
+	function_pid=$$!; \
+	status=0; \
+	echo "flow to placement"; \
+	$(MAKE) --no-print-directory place_timing BUILD=build/rsm || status=1; \
+	if [ $$status = 0 ]; then \
+	  echo "early sign-off on the placed database"; \
+	  signoff run signoff/rsm.toml --early build/rsm/placed.odb --out $(CI_OUT)/early > $(CI_OUT)/early.log 2>&1 || status=1; \
+	  tail -4 $(CI_OUT)/early.log; \
+	  echo "floorplan check"; \
+	  python3 scripts/check_floorplan.py build/rsm || status=1; \
+	fi; \
+	wait $$function_pid || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|fail |figures' $(CI_OUT)/function.log; \
+	exit $$status
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Irtl \

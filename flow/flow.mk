@@ -1,0 +1,62 @@
+# Physical flow to placement
+
+BUILD ?= build/rsm
+H ?= 135
+TOP ?= rsm
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Design sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INC ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null),rtl)
+FUNC_SDC ?= constraints/rsm_func.sdc
+SHIFT_SDC ?= constraints/rsm_shift.sdc
+
+# Floorplan settings
+CORE_MARGIN ?= 1.08
+MACRO_HALO ?= 2.0
+PIN_CHANNEL ?= 11
+PIN_PITCH ?= 0.5
+BUS_CHANNEL ?= 10
+HUB_COLUMN ?= 30
+INGEST_STRIP ?= 20
+WINDOW_PATTERN ?= u_sched.*u_entry*
+FENCE_DENSITY ?= 0.6
+UTILIZATION ?= 0.5
+ROUTING_LAYERS ?= M2-M7
+
+# Placement settings
+PLACE_DENSITY ?= 0.6
+
+FLOW_ENV = BUILD=$(BUILD) H=$(H) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" \
+  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) PIN_CHANNEL=$(PIN_CHANNEL) PIN_PITCH=$(PIN_PITCH) \
+  BUS_CHANNEL=$(BUS_CHANNEL) HUB_COLUMN=$(HUB_COLUMN) INGEST_STRIP=$(INGEST_STRIP) WINDOW_PATTERN="$(WINDOW_PATTERN)" \
+  FENCE_DENSITY=$(FENCE_DENSITY) UTILIZATION=$(UTILIZATION) PLACE_DENSITY=$(PLACE_DENSITY) ROUTING_LAYERS=$(ROUTING_LAYERS)
+OPENROAD = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: synth floorplan pdn scan place place_timing
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/placed.odb
+place_timing: $(BUILD)/reports/place_timing.rpt
+
+$(BUILD)/synth.v: $(RTL_FILES) $(FUNC_SDC) flow/synth.tcl
+	@mkdir -p $(BUILD)/logs
+	$(FLOW_ENV) yosys -c flow/synth.tcl -q -l $(BUILD)/logs/synth.log
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl
+	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/setup.tcl flow/pdn.tcl
+	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
+
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/setup.tcl flow/scan.tcl
+	$(OPENROAD) -log $(BUILD)/logs/scan.log flow/scan.tcl
+
+$(BUILD)/placed.odb: $(BUILD)/scan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl
+	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
+
+$(BUILD)/reports/place_timing.rpt: $(BUILD)/placed.odb $(FUNC_SDC) flow/setup.tcl flow/place_timing.tcl
+	$(OPENROAD) -log $(BUILD)/logs/place_timing.log flow/place_timing.tcl

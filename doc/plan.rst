@@ -105,3 +105,82 @@ within 5% of the period.
 
 The block is flat, so its sign-off timing is its flat timing. No budget is
 shared with a partition inside it.
+
+Floorplan
+---------
+
+The die is an L with a bounding box of W by H, W = 2H, drawn as a
+six-vertex polygon from the south-west corner. The north-east quadrant
+(x > W/2, y > H/2) is the notch, which holds the cell timing unit and is
+left empty on every layer. The core is inset by 1.08 um (four row heights of
+0.27 um) on every side.
+
+H is set by two rules. The standard-cell area of the scan netlist, taps
+included, must be 50% of the core area outside the macros, and each macro row
+must fit along its edge.
+
+==============================================  ==================
+Figure                                          Value
+==============================================  ==================
+standard-cell area, scan netlist with taps      9,520 um2
+macro area (10 x 16.72 x 42.0 + 16.72 x 21.6)   7,384 um2
+core area of the L, 1.5 H^2 less margins        26,333 um2
+utilization outside the macros                  50.3%
+H                                               135 um
+W                                               270 um
+one macro row: 5 x 16.72 + 2 x 11 + halos       about 116 um
+edge available to a row (W/2 less margin)       133.9 um
+==============================================  ==================
+
+The 50% rule sets H at 135 um, above the 118 um that the rows need, so the
+spare 18 um of each row goes to the elbow for the read hub. The outline is
+locked at RTL freeze. The final revision adds about 8% of logic in the same
+outline, which puts it near 54%.
+
+Macros are placed by query, with their 16.72 um side along the edge and
+their pin side (the M4 pins on one long side) facing a shared pin channel
+of 11 um, which opens toward the core and holds the bank's interface
+registers.
+
+- The north edge of the vertical (west) arm holds the two repetition-state
+  SRAMs at its west end and banks 0 to 2.
+- The notch edge of the horizontal (south) arm holds banks 3 to 7 and ends
+  at the east edge.
+- The context SRAM sits in the elbow, just south-west of the notch's inner
+  corner, with its pins toward bank 3.
+
+The window entries lie in an exclusive fence in the vertical arm below the
+north row. The fence leaves a 10 um channel under the row for the buses of
+banks 0 to 2, a 20 um strip on its west side for command ingest, and a 30 um
+column at the inner corner for the read hub, the jump engine and the context
+SRAM. The lanes, the mapper and the output stage are left to the placer
+along the south edge, east of the fence, over the RE pins.
+
+=============================================  =========  ====================
+Pins                                           Edge       Position
+=============================================  =========  ====================
+``cmd_*``, ``clk_core``, ``rst_core_n``        west       upper half
+``scan_en``, ``scan_mode``, ``scan_in[*]``     west       middle
+``cw_*``, ``clk_coder``, ``rst_coder_n``       west       lower half
+``re_*``                                       south      east of the elbow
+``scan_out[*]``                                south      west of the RE pins
+=============================================  =========  ====================
+
+Power grid
+----------
+
+The grid has M1 and M2 followpins, vertical M5 and horizontal M6 straps, and
+vertical M7 straps that are the block's supply pins (``VDD``, ``VSS``).
+Macro grids join the fakeram M4 pins from M5. M8 and M9 carry nothing of the
+block. Signal routing uses M2 to M7.
+
+Size
+----
+
+An instance is a standard cell of the synthesized netlist: flops, clock
+gates, logic, buffers and inverters. Macros, tap and filler cells are not
+counted. The first synthesis gave 68,156 instances at the planned 64 window
+entries and 61,511 at 48 (record r01 in ``runs/``), so ``WINDOW_ENTRIES`` is
+48, the allowed value nearest the planned 47,000. The design stays about a
+third above the planned count, and ``scripts/check_cells.py`` reports the
+difference.

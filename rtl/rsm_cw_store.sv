@@ -85,9 +85,26 @@ module rsm_cw_store
   assign head_slot = head.data[5:0];
   assign head_length = head.data[27:16];
 
-  // The scheduler holds admission during its bind scan, so that a slot it
-  // found full is still full when its bind arrives.
-  assign slot_blocked = slot_state[head_slot] == SLOT_BOUND || hold_admission;
+  // Register whether the slot of the head word is bound, looked up for the
+  // word that will be the head in the next cycle. Only a bind makes a slot
+  // bound, and the scheduler holds admission from its bind scan until a
+  // cycle after its last bind, so the registered flag is never late.
+  logic head_load;
+  logic head_bound_q;
+  fifo_word_t head_next;
+
+  assign head_load = !head_valid || head_done;
+  assign head_next = spare_valid ? spare : fifo_word;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_bound_q <= slot_state[head_next.data[5:0]] == SLOT_BOUND;
+    end else begin
+      head_bound_q <= slot_state[head_slot] == SLOT_BOUND;
+    end
+  end
+
+  assign slot_blocked = head_bound_q || hold_admission;
 
   // open codeword
 

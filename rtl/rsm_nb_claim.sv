@@ -10,7 +10,6 @@ module rsm_nb_claim #(
 );
 
   logic [15:0][ENTRIES-1:0] wants;
-  logic [15:0][ENTRIES-1:0] taken_below;
   logic [ENTRIES-1:0] win_next;
 
   // decode requests per narrowband
@@ -24,14 +23,9 @@ module rsm_nb_claim #(
 
   // lowest requesting entry wins each narrowband
   always_comb begin
+    win_next = '0;
     for (int n = 0; n < 16; n++) begin
-      taken_below[n][0] = 1'b0;
-      for (int e = 1; e < ENTRIES; e++) begin
-        taken_below[n][e] = taken_below[n][e-1] | wants[n][e-1];
-      end
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      win_next[e] = request[e] & !taken_below[narrowband[e]][e];
+      win_next = win_next | (wants[n] & (~wants[n] + ENTRIES'(1)));
     end
   end
 

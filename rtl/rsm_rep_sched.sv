@@ -56,15 +56,17 @@ module rsm_rep_sched
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     MOD_SF,
     MOD_BLOCK,
     MOD_CRS,
     UPDATE,
     BIND_PICK,
+    BIND_SLOT,
     BIND_QUERY,
     BIND_CHECK,
+    SETTLE,
     CLAIM,
     LIST_PICK,
     LIST_PUSH,
@@ -131,24 +133,30 @@ module rsm_rep_sched
   logic [7:0] res_per_prb;
 
   // free entry for a grant
-  logic free_any;
-  logic [INDEX_BITS-1:0] free_first;
+  // The lowest free entry is registered a cycle ahead. Grants come at least
+  // three cycles apart and never during a step, so it is always current when
+  // a grant arrives; the assertion below checks that.
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] free_lowest;
+  logic [ENTRIES-1:0] free_lowest_q;
 
-  always_comb begin
-    free_any = 1'b0;
-    free_first = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        free_any = 1'b1;
-        free_first = INDEX_BITS'(e);
-      end
+  assign free = ~entry_valid;
+  assign free_lowest = free & (~free + ENTRIES'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_lowest_q <= '0;
+    end else begin
+      free_lowest_q <= free_lowest & ~load;
     end
   end
 
-  always_comb begin
-    load = '0;
-    if (grant_valid & free_any) begin
-      load[free_first] = 1'b1;
+  assign load = grant_valid ? free_lowest_q : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && grant_valid) begin
+      assert (free_lowest_q == free_lowest)
+        else $error("lowest free entry is stale at a grant");
     end
   end
 
@@ -212,13 +220,17 @@ module rsm_rep_sched
     endcase
   end
 
+  // lowest pending entry, through a prefix carry rather than a ripple chain
+  logic [ENTRIES-1:0] pending_lowest;
+
+  assign pending_lowest = pending & (~pending + ENTRIES'(1));
+  assign pending_any = |pending;
+
   always_comb begin
-    pending_any = 1'b0;
     pending_first = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (pending[e]) begin
-        pending_any = 1'b1;
-        pending_first = INDEX_BITS'(e);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pending_lowest[e]) begin
+        pending_first = pending_first | INDEX_BITS'(e);
       end
     end
   end
@@ -338,15 +350,25 @@ module rsm_rep_sched
         BIND_PICK: begin
           if (pending_any) begin
             pick <= pending_first;
-            state <= BIND_QUERY;
+            state <= BIND_SLOT;
           end else begin
-            claim <= 1'b1;
-            state <= CLAIM;
+            state <= SETTLE;
           end
         end
 
-        BIND_QUERY: begin
+        // let the last bind reach the registered claim requests
+        SETTLE: begin
+          claim <= 1'b1;
+          state <= CLAIM;
+        end
+
+        BIND_SLOT: begin
+          query_slot <= entry_slot[pick];
           need_bits_q <= need_bits;
+          state <= BIND_QUERY;
+        end
+
+        BIND_QUERY: begin
           state <= BIND_CHECK;
         end
 
@@ -355,11 +377,11 @@ module rsm_rep_sched
           if (query_state == SLOT_FULL) begin
             if (need_bits_q <= {1'b0, query_length}) begin
               bind_valid <= 1'b1;
-              bind_slot <= entry_slot[pick];
+              bind_slot <= query_slot;
               bind_set[pick] <= 1'b1;
             end else begin
               release_valid <= 1'b1;
-              release_slot <= entry_slot[pick];
+              release_slot <= query_slot;
               drop_set[pick] <= 1'b1;
             end
           end
@@ -443,14 +465,12 @@ module rsm_rep_sched
     end
   end
 
-  assign query_slot = entry_slot[pick];
-
   // hold header admission from the update until the last bind has landed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_admission <= 1'b0;
     end else begin
-      hold_admission <= state == UPDATE || state == BIND_PICK || state == BIND_QUERY || state == BIND_CHECK;
+      hold_admission <= state == UPDATE || state == BIND_PICK || state == BIND_SLOT || state == BIND_QUERY || state == BIND_CHECK;
     end
   end
 

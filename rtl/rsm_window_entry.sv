@@ -90,7 +90,12 @@ module rsm_window_entry (
   );
 
   // step decode
-  assign this_cell = valid & (entry_cell == step_cell);
+  // The cell match is registered, because the step's cell is set about 30
+  // cycles before the update, and grants and frees never fall inside a step.
+  always_ff @(posedge clk) begin
+    this_cell <= valid & (entry_cell == step_cell);
+  end
+
   assign step_here = this_cell;
   assign starts_now = !active & (start == step_n_abs);
   assign active_next = active | starts_now;
@@ -165,7 +170,10 @@ module rsm_window_entry (
 
   assign first_sym = {1'b0, start_sym} + (retune ? 4'd2 : 4'd0);
   assign bind_candidate = this_cell & active & !bound & !dropped;
-  assign claim_request = this_cell & counted & bound & !dropped;
+  always_ff @(posedge clk) begin
+    claim_request <= this_cell & counted & bound & !dropped;
+  end
+
   assign release_needed = this_cell & ending & bound;
 
 endmodule

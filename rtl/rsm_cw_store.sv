@@ -90,21 +90,21 @@ module rsm_cw_store
   // bound, and the scheduler holds admission from its bind scan until a
   // cycle after its last bind, so the registered flag is never late.
   logic head_load;
-  logic head_bound_q;
+  logic head_load_q;
+  logic next_bound_q;
+  logic current_bound_q;
   fifo_word_t head_next;
 
   assign head_load = !head_valid || head_done;
   assign head_next = spare_valid ? spare : fifo_word;
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_bound_q <= slot_state[head_next.data[5:0]] == SLOT_BOUND;
-    end else begin
-      head_bound_q <= slot_state[head_slot] == SLOT_BOUND;
-    end
+    head_load_q <= head_load;
+    next_bound_q <= slot_state[head_next.data[5:0]] == SLOT_BOUND;
+    current_bound_q <= slot_state[head_slot] == SLOT_BOUND;
   end
 
-  assign slot_blocked = head_bound_q || hold_admission;
+  assign slot_blocked = (head_load_q ? next_bound_q : current_bound_q) || hold_admission;
 
   // open codeword
 

@@ -235,9 +235,13 @@ module rsm_rep_sched
     end
   end
 
-  // bits a grant needs in one subframe
+  // bits a grant needs in one subframe, from the fields of the picked entry
+  logic [2:0] pick_start_sym;
+  logic [2:0] pick_prb_num;
+  logic pick_qam16;
+
   always_comb begin
-    case (entry_start_sym[pick])
+    case (pick_start_sym)
       3'd1: res_per_prb = 8'd132;
       3'd2: res_per_prb = 8'd120;
       3'd3: res_per_prb = 8'd108;
@@ -246,7 +250,7 @@ module rsm_rep_sched
     endcase
   end
 
-  assign need_bits = ((13'(res_per_prb) * 13'(entry_prb_num[pick])) << (entry_qam16[pick] ? 2 : 1));
+  assign need_bits = ((13'(res_per_prb) * 13'(pick_prb_num)) << (pick_qam16 ? 2 : 1));
 
   // remainder step
   assign mod_reduced = (mod_value >= mod_divisor) ? mod_value - mod_divisor : mod_value;
@@ -364,11 +368,14 @@ module rsm_rep_sched
 
         BIND_SLOT: begin
           query_slot <= entry_slot[pick];
-          need_bits_q <= need_bits;
+          pick_start_sym <= entry_start_sym[pick];
+          pick_prb_num <= entry_prb_num[pick];
+          pick_qam16 <= entry_qam16[pick];
           state <= BIND_QUERY;
         end
 
         BIND_QUERY: begin
+          need_bits_q <= need_bits;
           state <= BIND_CHECK;
         end
 
@@ -404,7 +411,7 @@ module rsm_rep_sched
         LIST_PICK: begin
           if (pending_any) begin
             pick <= pending_first;
-            done_mask[pending_first] <= 1'b1;
+            done_mask <= done_mask | pending_lowest;
             state <= LIST_PUSH;
           end else begin
             list_end <= 1'b1;
@@ -436,7 +443,7 @@ module rsm_rep_sched
         RELEASE_PICK: begin
           if (pending_any) begin
             pick <= pending_first;
-            done_mask[pending_first] <= 1'b1;
+            done_mask <= done_mask | pending_lowest;
             state <= RELEASE_SEND;
           end else begin
             release_free <= 1'b1;

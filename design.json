@@ -68,7 +68,8 @@
       "+test=config +stall=random",
       "+test=reset_core",
       "+test=reset_coder",
-      "+test=scramble"
+      "+test=scramble",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

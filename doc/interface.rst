@@ -158,7 +158,7 @@ held in SRAM and are not cleared by a reset.
 Grants and the window
 ~~~~~~~~~~~~~~~~~~~~~
 
-The window holds ``WINDOW_ENTRIES`` timelines (64 in this build). An accepted
+The window holds ``WINDOW_ENTRIES`` timelines (48 in this build). An accepted
 GRANT takes the lowest-numbered free entry. A GRANT that finds no free entry
 is consumed and discarded, and ``cmd_ready`` is never held low for want of an
 entry, because the entries only end on SUBFRAME packets that queue behind it.

@@ -9,8 +9,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from rsm_model import (  # noqa: E402
-    DMRS_SYMBOLS, ROOT, TYPE_CELL, TYPE_GRANT, TYPE_SUBFRAME, TYPE_UE,
-    ModelError, RsmModel, self_check,
+    DMRS_SYMBOLS, MAX_CODEWORD_BITS, NARROWBANDS, ROOT, SLOTS, TYPE_CELL, TYPE_GRANT,
+    TYPE_SUBFRAME, TYPE_UE, ModelError, RsmModel, data_res_per_prb, self_check,
 )
 
 CASES_DIR = ROOT / "tests" / "cases"
@@ -94,8 +94,10 @@ class Case:
 
     # Commands
 
-    def packet(self, words):
+    def packet(self, words, gap=0):
         for position, word in enumerate(words):
+            if gap and position:
+                self.idle(gap)
             self.stimulus.append((OP_CMD, int(position == len(words) - 1), word))
         self.cycles += 2 * len(words)
         self.group_start = None
@@ -137,14 +139,14 @@ class Case:
                 self.refuse(f"SUBFRAME {cell}/{n_abs} can see slot {entry.slot} "
                             "before its codeword is synced")
 
-    def set_cell(self, cell, extra=0, **settings):
-        return self.packet([cell_word(cell, **settings)] + self._extra(extra))
+    def set_cell(self, cell, extra=0, gap=0, **settings):
+        return self.packet([cell_word(cell, **settings)] + self._extra(extra), gap)
 
-    def set_ue(self, index, extra=0, **settings):
-        return self.packet(ue_words(index, **settings) + self._extra(extra))
+    def set_ue(self, index, extra=0, gap=0, **settings):
+        return self.packet(ue_words(index, **settings) + self._extra(extra), gap)
 
-    def grant(self, cell, ue, slot, start, extra=0):
-        result = self.packet([grant_word(cell, ue, slot, start)] + self._extra(extra))
+    def grant(self, cell, ue, slot, start, extra=0, gap=0):
+        result = self.packet([grant_word(cell, ue, slot, start)] + self._extra(extra), gap)
         return result.entry
 
     def subframe(self, cell, n_abs, extra=0):
@@ -155,7 +157,7 @@ class Case:
 
     # Codeword stream
 
-    def codeword(self, slot, length, data_words=None, pause=0):
+    def codeword(self, slot, length, data_words=None, pause=0, paused_words=None):
         if self.running_cell is not None and slot in self.running_slots:
             self.refuse(f"codeword for slot {slot} queued while a subframe that can bind it runs")
         count = (length + 63) // 64 if data_words is None else data_words
@@ -165,7 +167,7 @@ class Case:
         for position, word in enumerate(words):
             last = position == len(words) - 1
             self.stimulus.append((OP_CW, int(last), word))
-            if pause and not last:
+            if pause and not last and (paused_words is None or position < paused_words):
                 self.idle(pause)
         self.model.codeword(words)
         self.coder_words += len(words)
@@ -210,20 +212,43 @@ class Case:
         self.group_start = None
         self.cycles += length + 20
 
+    def cut_codeword(self, slot, length, sent=3, pause=40, reset_length=6):
+        # Send the header and the first data words slowly, reset the core between packets,
+        # then queue the rest, which the coder side drops up to cw_last
+        self.require(not self.model.pending, "codewords in flight before the cut codeword")
+        count = (length + 63) // 64
+        self.require(count > sent, "cut codeword has no words left after the reset")
+        words = [slot | (length << 16)] + [self.random.getrandbits(64) for _ in range(count)]
+        for word in words[:sent + 1]:
+            self.stimulus.append((OP_CW, 0, word))
+            self.idle(pause)
+        self.reset_core(0, reset_length)
+        for position, word in enumerate(words[sent + 1:], sent + 1):
+            self.stimulus.append((OP_CW, int(position == len(words) - 1), word))
+        self.coder_words += len(words)
+        self.codewords += 1
+
     def reset_coder(self, mode, length=8):
         self.require(length >= 4, "coder reset shorter than 4 cycles")
         pending = self.model.pending
         if mode == 0:
             self.require(not pending, "coder reset with codewords in flight")
+        elif self.model.blocked_position() == 0:
+            self.require(len(pending[0].data) >= 5,
+                         "interrupted codeword shorter than 5 data words")
         else:
-            self.require(pending and self.model.blocked_position() != 0,
-                         "mid-codeword coder reset without a codeword on its way")
+            self.require(pending, "mid-codeword coder reset without a codeword on its way")
             first = pending[0]
             self.require(len(first.data) >= 5, "interrupted codeword shorter than 5 data words")
             self.require(self.model.slots[first.slot].codeword is None,
                          "interrupted codeword must go to an empty slot")
+            # Allow pauses only before the fourth word, which the reset waits for
             since = self.stimulus[self.group_start:] if self.group_start is not None else [None]
-            self.require(all(record is not None and record[0] == OP_CW for record in since),
+            self.require(all(record is not None and record[0] in (OP_CW, OP_IDLE)
+                             for record in since),
+                         "bench could pass the interrupted codeword before the reset")
+            words = [index for index, record in enumerate(since) if record[0] == OP_CW]
+            self.require(all(record[0] == OP_CW for record in since[words[3]:]),
                          "bench could pass the interrupted codeword before the reset")
         self.stimulus.append((OP_RESET_CODER, 0, mode | (length << 8)))
         self.model.reset_coder(mode == 1)
@@ -691,17 +716,26 @@ def config(case):
     case.packet([(15 << 60) | case.random.getrandbits(60), looks_like_subframe])
     case.packet(ue_words(41, reps=3, nb=5, start_sym=2, rnti=0x0411)[:1])
     case.set_cell(0, extra=1, cell_id=7)
+
+    # Leave idle cycles inside packets and address cells 6 and 7, which have no timelines
+    case.packet([(5 << 60) | 0x42, case.random.getrandbits(64), looks_like_subframe], gap=7)
+    case.set_cell(6, gap=3, cell_id=17, hop_offset=9, hop_four=1, hop_int=3, blk_len=2,
+                  invalid=(6,))
+    case.set_cell(7, extra=1, gap=2, cell_id=503, hop_offset=1, invalid=range(10))
+    for cell in (6, 7):
+        result = case.subframe(cell, 206, extra=cell - 6)
+        case.require(not result.beats, f"SUBFRAME of cell {cell} sends")
     result = case.subframe(2, 206, extra=1)
     case.expect(result, hopper, state="sent", nb=0, retune=True)
     case.expect(result, fixed, state="sent", nb=12)
-    case.set_ue(42, extra=1, reps=4, nb=4, hop=1, start_sym=1, rnti=0x0412, prb_num=2)
+    case.set_ue(42, extra=1, gap=4, reps=4, nb=4, hop=1, start_sym=1, rnti=0x0412, prb_num=2)
     result = case.subframe(2, 207)
     result = case.subframe(2, 208)
     case.expect(result, hopper, state="sent", ended=True)
     case.expect(result, fixed, state="sent", ended=True)
 
     # Grant again with the new UE 40 and the kept UE 41
-    renewed = case.grant(2, 40, slot=2, start=209, extra=2)
+    renewed = case.grant(2, 40, slot=2, start=209, extra=2, gap=3)
     kept = case.grant(2, 41, slot=3, start=209)
     for n_abs in range(209, 218):
         result = case.subframe(2, n_abs)
@@ -805,6 +839,26 @@ def reset_core(case):
         case.expect(result, after, state="sent", ended=n_abs == 407)
         result = case.subframe(1, n_abs)
         case.require(not result.beats, "cell 1 timelines survive the core reset")
+
+    # Reset the core while a codeword is half written to slot 12
+    case.set_ue(55, reps=2, nb=4, start_sym=2, rnti=0x0505, prb_start=1, prb_num=3)
+    case.set_ue(56, reps=2, nb=11, qam16=1, start_sym=4, rnti=0x0506, prb_num=1)
+    case.cut_codeword(12, 1500)
+    case.codeword(13, 720)
+    case.sync()
+    half = case.grant(0, 55, slot=12, start=408)
+    behind = case.grant(0, 56, slot=13, start=408)
+    result = case.subframe(0, 408)
+    case.expect(result, half, state="unbound")
+    case.expect(result, behind, state="sent")
+
+    # Refill slot 12 once the subframe has been sent
+    case.set_cell(0, cell_id=23, hop_offset=4, blk_len=1)
+    case.codeword(12, 720)
+    case.sync()
+    result = case.subframe(0, 409)
+    case.expect(result, half, state="sent", ended=True)
+    case.expect(result, behind, state="sent", ended=True)
     case.end()
 
 
@@ -870,6 +924,48 @@ def reset_coder(case):
         result = case.subframe(2, n_abs)
         for entry in running:
             case.expect(result, entry, state="sent")
+
+    # Cut a codeword whose first words have reached slot 30 already
+    case.set_ue(59, reps=2, nb=6, start_sym=1, rnti=0x05FF, prb_start=2, prb_num=4)
+    case.codeword(30, 1056, pause=40, paused_words=3)
+    case.reset_coder(1, length=5)
+    case.sync()
+    opened = case.grant(3, 59, slot=30, start=604)
+    result = case.subframe(3, 604)
+    case.expect(result, opened, state="unbound")
+    case.set_cell(3, cell_id=3, blk_len=1)
+    case.codeword(30, 1056)
+    case.sync()
+    result = case.subframe(3, 605)
+    case.expect(result, opened, state="sent", ended=True)
+
+    # Cut a header that waits for the bound slot 16, with a codeword queued behind it
+    case.codeword(16, 2048)
+    case.codeword(29, 640)
+    case.require(case.model.blocked_position() == 0, "header for slot 16 does not wait")
+    case.reset_coder(1, length=6)
+    case.sync()
+    result = case.subframe(2, 508)
+    case.expect(result, running[0], state="sent")
+
+    # Check that slot 16 keeps its codeword until its timeline ends, then stays empty
+    case.set_ue(68, reps=2, nb=9, start_sym=3, rnti=0x0608, prb_start=1, prb_num=5)
+    case.set_ue(69, reps=2, nb=2, qam16=1, start_sym=2, rnti=0x0609, prb_start=4, prb_num=1)
+    reused = case.grant(3, 68, slot=16, start=610)
+    behind = case.grant(3, 69, slot=29, start=610)
+    for n_abs in range(509, 512):
+        result = case.subframe(2, n_abs)
+        for entry in running:
+            case.expect(result, entry, state="sent", ended=n_abs == 511)
+    result = case.subframe(3, 610)
+    case.expect(result, reused, state="unbound")
+    case.expect(result, behind, state="sent")
+    case.set_cell(3, cell_id=3, blk_len=1)
+    case.codeword(16, 1080)
+    case.sync()
+    result = case.subframe(3, 611)
+    case.expect(result, reused, state="sent")
+    case.expect(result, behind, state="sent", ended=True)
     case.end()
 
 
@@ -941,6 +1037,408 @@ def scramble(case):
     case.end()
 
 
+# Window sweep
+
+class WindowSweep:
+    def __init__(self, case):
+        self.case = case
+        self.random = case.random
+        self.size = case.model.entries
+        self.groups = [list(range(first, min(first + NARROWBANDS, self.size)))
+                       for first in range(0, self.size, NARROWBANDS)]
+        self.won = set()
+        self.lost = set()
+        self.modulations = set()
+        self.start_symbols = set()
+        self.entry_cells = set()
+        self.used_slots = set()
+        self.cell_bits = set()
+        self.discarded = set()
+        self.longest_list = 0
+        self.rounds = 0
+        self.ue_next = 0
+        self.slots = self.random.sample(range(SLOTS), self.size)
+        self.preloaded = set()
+
+    # Settings
+
+    def member(self, nb, hop, entry=None):
+        # Prefer a start symbol and modulation that the entry has not sent yet, else a late
+        # start symbol, which keeps the subframe short
+        choices = [(start_sym, qam16) for start_sym in (1, 2, 3, 4) for qam16 in (0, 1)]
+        if entry is not None:
+            fresh = [(start_sym, qam16) for start_sym, qam16 in choices
+                     if (entry, start_sym) not in self.start_symbols
+                     or (entry, qam16) not in self.modulations]
+            choices = fresh or [choice for choice in choices if choice[0] >= 3]
+        start_sym, qam16 = self.random.choice(choices)
+        limit = 6
+        if qam16:
+            limit = max(prbs for prbs in range(1, 7)
+                        if prbs * data_res_per_prb(start_sym) * 4 <= MAX_CODEWORD_BITS)
+        prb_num = self.random.randint(1, limit)
+        return dict(reps=2, nb=nb, hop=hop, qam16=qam16, start_sym=start_sym,
+                    rnti=self.random.getrandbits(16),
+                    prb_start=self.random.randint(0, 6 - prb_num), prb_num=prb_num)
+
+    def loser(self, nb, short):
+        # Keep the losers on QPSK, and make some codewords too short so that the grant is
+        # discarded at binding. Give those one repetition more than the round counts, so that
+        # an entry that is not freed at once would still hold the window in the next round.
+        prb_num = self.random.randint(1, 6)
+        return dict(reps=3 if short else 2, nb=nb, hop=1, qam16=0,
+                    start_sym=self.random.randint(1, 4),
+                    rnti=self.random.getrandbits(16),
+                    prb_start=self.random.randint(0, 6 - prb_num), prb_num=prb_num, short=short)
+
+    def timing(self, cell, hop_int, hop_four, gap=0):
+        # End the first counted subframe on a hop boundary, so that the second one hops, and
+        # place the invalid lead-in and the counted subframes where the cell still needs them
+        span = 1 << hop_int
+        base = self.random.randrange(2 * span, 10000, span) - 1
+        best = None
+        for first in range(base, base + 80, span):
+            for lead in range(4):
+                gain = sum((cell, "invalid", (first - step) % 10, 1) not in self.cell_bits
+                           for step in range(1, lead + 1))
+                gain += sum((cell, "invalid", (first + step) % 10, 0) not in self.cell_bits
+                            for step in (0, 1 + gap))
+                score = (gain + self.distinct_hops(first, first + 1 + gap, hop_int, hop_four),
+                         -lead, self.random.random())
+                if best is None or score > best[0]:
+                    best = (score, first, lead)
+        _, first, lead = best
+        hops = [(n_abs >> hop_int) % (4 if hop_four else 2) for n_abs in (first, first + 1 + gap)]
+        return lead, first, hops
+
+    def distinct_hops(self, first, second, hop_int, hop_four):
+        # Count the other hop settings that would hop differently in the two counted subframes
+        def hops(interval, four):
+            return [(n_abs >> interval) % (4 if four else 2) for n_abs in (first, second)]
+        own = hops(hop_int, hop_four)
+        others = [hops(interval, hop_four) for interval in range(4) if interval != hop_int]
+        others.append(hops(hop_int, 1 - hop_four))
+        return sum(other != own for other in others)
+
+    def cell_settings(self, hop_int, hop_four, hop_offset, lead, first, gap=0):
+        # Make the lead-in invalid, and the subframe between the counted ones when there is a
+        # gap, plus some others, never the two counted ones
+        counted = {first % 10, (first + 1 + gap) % 10}
+        invalid = {(first - step) % 10 for step in range(1, lead + 1)}
+        invalid |= {(first + 1) % 10} if gap else set()
+        invalid |= {k for k in range(10) if k not in counted and self.random.random() < 0.2}
+        return dict(cell_id=self.random.randint(0, 503), hop_offset=hop_offset,
+                    hop_four=hop_four, hop_int=hop_int, blk_len=self.random.randint(0, 3),
+                    invalid=sorted(invalid))
+
+    # Rounds
+
+    def spread_round(self, cells):
+        # Give each group of 16 entries its own cell and distinct narrowbands in both subframes
+        plans = []
+        for group, cell in zip(self.groups, cells):
+            hop_int = self.random.randint(0, 3)
+            hop_four = self.random.getrandbits(1)
+
+            # Put an invalid subframe in the new hop block before the second counted one at
+            # times, so that the retuning compares with the last valid subframe
+            gap = int(hop_int > 0 and self.random.random() < 0.5)
+            lead, first, hops = self.timing(cell, hop_int, hop_four, gap)
+
+            # Take two whole columns while they last, then match entries to what is missing
+            def missing(column):
+                return sum((entry, (place + column) % NARROWBANDS) not in self.won
+                           for place, entry in enumerate(group))
+            order = sorted(range(NARROWBANDS),
+                           key=lambda value: (-missing(value), self.random.random()))
+            if missing(order[1]) == len(group):
+                shift = (order[1] - order[0]) % NARROWBANDS
+                placement = {entry: (place + order[0]) % NARROWBANDS
+                             for place, entry in enumerate(group)}
+            else:
+                best = None
+                for shift in range(1, NARROWBANDS):
+                    placement = self.place(group, shift)
+                    gain = sum(((entry, nb) not in self.won)
+                               + ((entry, (nb + shift) % NARROWBANDS) not in self.won)
+                               for entry, nb in placement.items())
+                    if best is None or gain > best[0]:
+                        best = (gain, shift, placement)
+                _, shift, placement = best
+            step = hops[1] - hops[0]
+            hop_offset = shift * pow(step, -1, NARROWBANDS) % NARROWBANDS
+
+            # Keep one entry in place, which the hopping entry that lands on it may take over
+            fixed = group[self.rounds % len(group)]
+            members = []
+            for entry in group:
+                hop = int(entry != fixed)
+                if entry not in placement:
+                    members.append(dict(self.member(0, hop), idle=True))
+                    continue
+                nb = (placement[entry] - hops[0] * hop_offset * hop) % NARROWBANDS
+                members.append(self.member(nb, hop, entry))
+            settings = self.cell_settings(hop_int, hop_four, hop_offset, lead, first, gap)
+            plans.append((cell, settings, members, range(first - lead, first + 2 + gap)))
+        self.run_round(plans)
+
+    def place(self, group, shift):
+        # Match entries to narrowbands, first by pairs missing in both subframes, then in one
+        def missing(entry, nb):
+            return ((entry, nb) not in self.won) + ((entry, (nb + shift) % NARROWBANDS)
+                                                    not in self.won)
+        owner = {}
+
+        def augment(entry, wanted, seen):
+            for nb in self.random.sample(range(NARROWBANDS), NARROWBANDS):
+                if missing(entry, nb) < wanted or nb in seen:
+                    continue
+                seen.add(nb)
+                if nb not in owner or augment(owner[nb], wanted, seen):
+                    owner[nb] = entry
+                    return True
+            return False
+
+        # Leave entries with nothing to win idle
+        for wanted in (2, 1):
+            for entry in group:
+                if entry not in owner.values():
+                    augment(entry, wanted, set())
+        return {entry: nb for nb, entry in owner.items()}
+
+    def crowd_round(self, cell):
+        # Put every entry on the narrowband of entry 0, so that all but one lose
+        hop_four = self.random.getrandbits(1)
+        hop_offset = self.random.randint(1, 15)
+        lead, first, hops = self.timing(cell, 0, hop_four)
+        shift = (hops[1] - hops[0]) * hop_offset
+
+        def gain(nb):
+            return sum((entry, (nb + step) % NARROWBANDS) not in self.lost
+                       for entry in range(1, self.size) for step in (0, shift))
+        target = max(range(NARROWBANDS), key=lambda value: (gain(value), self.random.random()))
+        nb = (target - hops[0] * hop_offset) % NARROWBANDS
+        members = [self.member(nb, 1, 0)]
+        for entry in range(1, self.size):
+            seen = all((entry, (target + step) % NARROWBANDS) in self.lost for step in (0, shift))
+            forced = entry not in self.discarded and (entry + self.rounds) % 8 == 0
+            members.append(self.loser(nb, seen or forced))
+        settings = self.cell_settings(0, hop_four, hop_offset, lead, first)
+        self.run_round([(cell, settings, members, range(first - lead, first + 2))])
+
+    def reps_round(self, number, late=False):
+        # Fill the window with unbound timelines whose R has one high bit, or with timelines
+        # of two repetitions that start one subframe late, so that a timeline ending early
+        # would let the overflow grant in and send
+        case = self.case
+        first = self.random.randrange(2, 10000)
+        for cell in range(6):
+            settings = self.cell_settings(0, 0, 0, 0, first)
+            case.set_cell(cell, **dict(settings, invalid=()))
+        case.sync()
+        empty, spare = self.random.sample([slot for slot in range(SLOTS)
+                                           if case.model.slots[slot].codeword is None], 2)
+        case.set_ue(255, reps=1, nb=self.random.randrange(NARROWBANDS), start_sym=4,
+                    rnti=self.random.getrandbits(16), prb_num=1)
+        case.codeword(spare, 192)
+        case.sync()
+        for entry in range(self.size):
+            power = 1 + (entry + number) % 10
+            ue = self.ue_next % 255
+            self.ue_next += 1
+            reps = 2 if late else 3 if power == 1 else (1 << power) + 1
+            case.set_ue(ue, **dict(self.member(0, 0), reps=reps))
+            taken = case.grant(entry % 6, ue, empty, first + late)
+            case.require(taken == entry, f"reps round {number}: grant took entry {taken}")
+        overflow = case.grant(number % 6, 255, spare, first + 2)
+        case.require(overflow is None, f"reps round {number}: grant beyond the window accepted")
+
+        # Count two subframes in every cell, then give the overflow grant its start
+        for cell in range(6):
+            for n_abs in (first, first + 1):
+                states = {outcome.state for outcome in case.subframe(cell, n_abs).outcomes.values()}
+                case.require(states <= {"unbound", "waiting"},
+                             f"reps round {number}: a timeline binds")
+        result = case.subframe(number % 6, first + 2)
+        case.require(not result.beats, f"reps round {number}: the overflow grant sends")
+
+        # Clear the window by a core reset between packets
+        case.set_ue(254, reps=1, nb=0, rnti=0)
+        case.reset_core(0, length=4 + number)
+        self.preloaded = set()
+        self.rounds += 1
+
+    def slot_round(self, bit, polarity):
+        # Fill the slots with one value of a slot number bit and grant the empty others, which
+        # must stay unbound, then clear every slot by a core reset
+        case = self.case
+        written = [slot for slot in range(SLOTS) if (slot >> bit) & 1 == polarity]
+        for slot in written:
+            case.codeword(slot, 192)
+        case.sync()
+
+        # Run every cell before any grant, since no entry may act after a reset
+        for cell in range(6):
+            result = case.subframe(cell, self.random.randrange(10000))
+            case.require(not result.beats, f"slot round {bit}/{polarity}: an empty window sends")
+
+        cell = self.random.randrange(6)
+        first = self.random.randrange(10000)
+        case.set_ue(253, reps=1, nb=self.random.randrange(NARROWBANDS), start_sym=4,
+                    rnti=self.random.getrandbits(16), prb_num=1)
+        for slot in range(SLOTS):
+            if slot not in written:
+                case.grant(cell, 253, slot, first)
+        result = case.subframe(cell, first)
+        case.require(not result.beats, f"slot round {bit}/{polarity}: an empty slot binds")
+        case.set_ue(254, reps=1, nb=0, rnti=0)
+        case.reset_core(0, length=4 + bit)
+        self.rounds += 1
+
+    def run_round(self, plans):
+        case = self.case
+        number = self.rounds
+        self.rounds += 1
+
+        # Give idle entries a slot that stays empty and short codewords a slot not preloaded
+        members = [(cell, member, subframes[0]) for cell, _, members, subframes in plans
+                   for member in members]
+        case.require(len(members) == self.size, "round does not fill the window")
+        busy = sum(not member.get("idle") for _, member, _ in members)
+        fresh = [slot for slot in self.slots[:busy] if slot not in self.preloaded]
+        loaded = [slot for slot in self.slots[:busy] if slot in self.preloaded]
+        free = [slot for slot in range(SLOTS) if slot not in self.slots[:busy]
+                and slot not in self.preloaded]
+        empty = self.random.choice(free)
+        timelines = []
+        for cell, member, start in members:
+            member = dict(member)
+            if member.pop("idle", False):
+                slot = empty
+            elif member.get("short") and fresh:
+                slot = fresh.pop()
+            else:
+                slot = (loaded or fresh).pop()
+                member.update(short=False, reps=2)
+            timelines.append((cell, member, start, slot))
+
+        # Pick the slots of the next round
+        upcoming = self.random.sample([slot for slot in range(SLOTS) if slot != empty], self.size)
+        preload = [slot for slot in upcoming if slot not in self.slots[:busy]]
+
+        # Configure the cells and one UE for each entry
+        for cell, settings, _, _ in plans:
+            case.set_cell(cell, **settings)
+        for position, (cell, member, start, slot) in enumerate(timelines):
+            ue = self.ue_next % 256
+            self.ue_next += 1
+            case.set_ue(ue, **{key: value for key, value in member.items() if key != "short"})
+            timelines[position] = (cell, ue, member, start, slot)
+
+        # Load the codewords, some a bit longer than needed and some exactly as long
+        for cell, ue, member, start, slot in timelines:
+            if slot == empty or slot in self.preloaded:
+                continue
+            bits = 4 if member["qam16"] else 2
+            needed = member["prb_num"] * data_res_per_prb(member["start_sym"]) * bits
+            if member.get("short"):
+                length = needed - self.random.randint(1, 64)
+            else:
+                length = min(MAX_CODEWORD_BITS, needed + self.random.choice((0, 64)))
+                length = self.random.randint(needed, length)
+            case.codeword(slot, length)
+        case.sync()
+        self.used_slots |= set(self.slots[:busy])
+
+        # Grant every entry, then one more that finds the window full
+        for position, (cell, ue, _, start, slot) in enumerate(timelines):
+            entry = case.grant(cell, ue, slot, start)
+            case.require(entry == position, f"round {number}: grant {position} took entry {entry}")
+        cell, ue, _, start, _ = timelines[-1]
+        overflow = case.grant(cell, ue, (preload or [empty])[0], start)
+        case.require(overflow is None, f"round {number}: grant beyond the window accepted")
+
+        # Preload full-length codewords for the next round while this one binds its slots
+        for slot in preload:
+            case.codeword(slot, MAX_CODEWORD_BITS)
+        self.preloaded = set(preload)
+
+        # Run every cell through its lead-in and its two counted subframes
+        for cell, _, _, subframes in plans:
+            for n_abs in subframes:
+                self.record(cell, n_abs, case.subframe(cell, n_abs))
+        case.require(all(entry is None for entry in case.model.window),
+                     f"round {number}: timelines outlive the round")
+        self.slots = upcoming
+
+    def record(self, cell, n_abs, result):
+        # Note the bits of the cell settings that a sending or an invalid subframe has seen
+        states = {outcome.state for outcome in result.outcomes.values()}
+        if "sent" in states:
+            settings = self.case.model.cells[cell]
+            fields = dict(cell_id=(settings.cell_id, 9), hop_offset=(settings.hop_offset, 4),
+                          hop_four=(settings.hop_four, 1), hop_int=(settings.hop_int, 2),
+                          blk_len=(settings.blk_len, 2))
+            for name, (value, width) in fields.items():
+                for bit in range(width):
+                    self.cell_bits.add((cell, name, bit, (value >> bit) & 1))
+            self.cell_bits.add((cell, "invalid", n_abs % 10, 0))
+        if "invalid" in states:
+            self.cell_bits.add((cell, "invalid", n_abs % 10, 1))
+        listed = 0
+        for outcome in result.outcomes.values():
+            key = (outcome.entry, outcome.nb)
+            if outcome.state == "sent":
+                listed += 1
+                self.won.add(key)
+                ue = self.case.model.ue_settings[outcome.ue]
+                self.modulations.add((outcome.entry, ue.qam16))
+                self.start_symbols.add((outcome.entry, ue.start_sym))
+                self.entry_cells.add((outcome.entry, cell))
+            elif outcome.state == "lost":
+                self.lost.add(key)
+            elif outcome.state == "discarded":
+                self.discarded.add(outcome.entry)
+        self.longest_list = max(self.longest_list, listed)
+
+    def report(self):
+        pairs = self.size * NARROWBANDS
+        high_cells = len({entry for entry, cell in self.entry_cells if cell >= 4})
+        print(f"  window: {self.rounds} rounds, narrowbands won {len(self.won)} of {pairs}, "
+              f"lost {len(self.lost)} of {pairs - NARROWBANDS}, longest list {self.longest_list}, "
+              f"slots used {len(self.used_slots)} of {SLOTS}")
+        print(f"  window: entry with modulation {len(self.modulations)} of {2 * self.size}, "
+              f"with start symbol {len(self.start_symbols)} of {4 * self.size}, "
+              f"entries sent in cell 4 or 5 {high_cells} of {self.size}, "
+              f"entries discarded {len(self.discarded)}")
+        print(f"  window: cell setting bits seen at both values {self.both_values()} of {6 * 28}")
+
+    def both_values(self):
+        bits = {key[:3] for key in self.cell_bits}
+        return sum((*key, 0) in self.cell_bits and (*key, 1) in self.cell_bits for key in bits)
+
+
+def window(case):
+    sweep = WindowSweep(case)
+
+    # Alternate spread and crowded rounds over all six cells until every claim pair is seen
+    pairs = sweep.size * NARROWBANDS
+    for number in range(14):
+        if len(sweep.won) < pairs:
+            sweep.spread_round([(number + 2 * group) % 6 for group in range(len(sweep.groups))])
+        if len(sweep.lost) < pairs - NARROWBANDS:
+            sweep.crowd_round((number + 1) % 6)
+    for number in range(10):
+        sweep.reps_round(number)
+    for number in range(2):
+        sweep.reps_round(number, late=True)
+    for bit in range(6):
+        sweep.slot_round(bit, 1)
+        sweep.slot_round(bit, 0)
+    sweep.report()
+    case.end()
+
+
 SCENARIOS = {
     "basic": basic,
     "workload": workload,
@@ -953,6 +1451,7 @@ SCENARIOS = {
     "reset_core": reset_core,
     "reset_coder": reset_coder,
     "scramble": scramble,
+    "window": window,
 }
 
 

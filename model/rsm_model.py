@@ -257,8 +257,12 @@ class RsmModel:
         word = words[0]
         cell = bits(word, 58, 56)
         cell_id = bits(word, 40, 32)
-        if cell >= CELLS or cell_id > 503:
+        if cell_id > 503:
             raise ModelError(f"CELL packet out of range (cell {cell}, cell_id {cell_id})")
+
+        # Ignore cells 6 and 7, since no timeline can use them
+        if cell >= CELLS:
+            return Result("cell")
         self.cells[cell] = CellSettings(
             cell_id=cell_id,
             hop_offset=bits(word, 27, 24),
@@ -311,8 +315,10 @@ class RsmModel:
         word = words[0]
         cell = bits(word, 58, 56)
         n_abs = bits(word, 13, 0)
-        if cell >= CELLS or n_abs >= SUBFRAME_WRAP:
+        if n_abs >= SUBFRAME_WRAP:
             raise ModelError(f"SUBFRAME out of range (cell {cell}, n_abs {n_abs})")
+        if cell >= CELLS:
+            return Result("subframe")
         return self.subframe(cell, n_abs)
 
     # Subframe step
@@ -495,9 +501,11 @@ class RsmModel:
         self.reset_core_state()
 
     def reset_coder(self, interrupt):
+        # Leave a bound slot alone when the cut header was still waiting for it
         if interrupt:
             codeword = self.pending.pop(0)
-            self.slots[codeword.slot].codeword = None
+            if self.slots[codeword.slot].bound_entry is None:
+                self.slots[codeword.slot].codeword = None
 
 
 # Self-check

@@ -3,8 +3,8 @@
 
 module rsm_tb;
 
-  localparam int STIM_DEPTH = 1 << 14;
-  localparam int EXPECT_DEPTH = 1 << 17;
+  localparam int STIM_DEPTH = 1 << 16;
+  localparam int EXPECT_DEPTH = 1 << 18;
   localparam int QUEUE_DEPTH = 1 << 14;
   localparam int RESET_CYCLES = 16;
   localparam int STALL_LIMIT = 20000;

@@ -62,15 +62,18 @@ module rsm_rep_sched
     MOD_BLOCK,
     MOD_CRS,
     UPDATE,
+    BIND_WAIT,
     BIND_PICK,
     BIND_SLOT,
     BIND_QUERY,
     BIND_CHECK,
     SETTLE,
     CLAIM,
+    LIST_WAIT,
     LIST_PICK,
     LIST_PUSH,
     WAIT_MAPPER,
+    RELEASE_WAIT,
     RELEASE_PICK,
     RELEASE_SEND,
     FREE
@@ -210,21 +213,35 @@ module rsm_rep_sched
     .win(win)
   );
 
-  // pending work for the scan in this state
+  // pending work of the current scan, registered
+  // Every pick is followed by at least one other state, so the register has
+  // taken in the done mask and the entry updates before the next pick. Each
+  // scan starts with a wait state for the same reason.
+  logic [1:0] scan;
+  logic [ENTRIES-1:0] pending_q;
+
+  localparam logic [1:0] SCAN_BIND = 2'd0;
+  localparam logic [1:0] SCAN_LIST = 2'd1;
+  localparam logic [1:0] SCAN_RELEASE = 2'd2;
+
   always_comb begin
-    case (state)
-      BIND_PICK: pending = entry_bind_candidate & ~done_mask;
-      LIST_PICK: pending = win & ~done_mask;
-      RELEASE_PICK: pending = entry_release_needed & ~done_mask;
+    case (scan)
+      SCAN_BIND: pending = entry_bind_candidate & ~done_mask;
+      SCAN_LIST: pending = win & ~done_mask;
+      SCAN_RELEASE: pending = entry_release_needed & ~done_mask;
       default: pending = '0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    pending_q <= pending;
   end
 
   // lowest pending entry, through a prefix carry rather than a ripple chain
   logic [ENTRIES-1:0] pending_lowest;
 
-  assign pending_lowest = pending & (~pending + ENTRIES'(1));
-  assign pending_any = |pending;
+  assign pending_lowest = pending_q & (~pending_q + ENTRIES'(1));
+  assign pending_any = |pending_q;
 
   always_comb begin
     pending_first = '0;
@@ -347,6 +364,11 @@ module rsm_rep_sched
 
         UPDATE: begin
           done_mask <= '0;
+          scan <= SCAN_BIND;
+          state <= BIND_WAIT;
+        end
+
+        BIND_WAIT: begin
           state <= BIND_PICK;
         end
 
@@ -354,6 +376,7 @@ module rsm_rep_sched
         BIND_PICK: begin
           if (pending_any) begin
             pick <= pending_first;
+            done_mask <= done_mask | pending_lowest;
             state <= BIND_SLOT;
           end else begin
             state <= SETTLE;
@@ -380,7 +403,6 @@ module rsm_rep_sched
         end
 
         BIND_CHECK: begin
-          done_mask[pick] <= 1'b1;
           if (query_state == SLOT_FULL) begin
             if (need_bits_q <= {1'b0, query_length}) begin
               bind_valid <= 1'b1;
@@ -404,6 +426,11 @@ module rsm_rep_sched
           sf_info.blk_sf10 <= blk_sf10;
           sf_info.cell_id <= cell_id;
           sf_info.crs_shift <= crs_shift;
+          scan <= SCAN_LIST;
+          state <= LIST_WAIT;
+        end
+
+        LIST_WAIT: begin
           state <= LIST_PICK;
         end
 
@@ -435,8 +462,13 @@ module rsm_rep_sched
         WAIT_MAPPER: begin
           if (sf_done) begin
             done_mask <= '0;
-            state <= RELEASE_PICK;
+            scan <= SCAN_RELEASE;
+            state <= RELEASE_WAIT;
           end
+        end
+
+        RELEASE_WAIT: begin
+          state <= RELEASE_PICK;
         end
 
         // empty the slots of ended timelines
@@ -477,7 +509,7 @@ module rsm_rep_sched
     if (!rst_n) begin
       hold_admission <= 1'b0;
     end else begin
-      hold_admission <= state == UPDATE || state == BIND_PICK || state == BIND_SLOT || state == BIND_QUERY || state == BIND_CHECK;
+      hold_admission <= state == UPDATE || state == BIND_WAIT || state == BIND_PICK || state == BIND_SLOT || state == BIND_QUERY || state == BIND_CHECK;
     end
   end
 

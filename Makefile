@@ -58,7 +58,7 @@ test:
 	  signoff run signoff/rsm.toml --early build/rsm/placed.odb --out $(CI_OUT)/early > $(CI_OUT)/early.log 2>&1 || status=1; \
 	  tail -4 $(CI_OUT)/early.log; \
 	  echo "floorplan check"; \
-	  python3 scripts/check_floorplan.py build/rsm || status=1; \
+	  python3 scripts/check_floorplan.py build/rsm/placed.def build/rsm/reports/floorplan.json || status=1; \
 	fi; \
 	wait $$function_pid || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|fail |figures' $(CI_OUT)/function.log; \

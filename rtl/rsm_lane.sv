@@ -48,7 +48,7 @@ module rsm_lane
 
   // symbol settings
   logic [5:0] prbs;
-  logic crs_symbol;
+  logic [2:0][3:0] crs_pattern;
   logic dmrs_symbol;
   logic qam16;
   logic [2:0] words;
@@ -101,24 +101,40 @@ module rsm_lane
   assign sequence_bits = x1_run[63:0] ^ x2_run[63:0];
 
   // read requests, one word a cycle
+  logic rd_step;
+  (* keep *) logic rd_req_hold;
+  (* keep *) logic rd_req_step;
+  (* keep *) logic [4:0] rd_word_hold;
+  (* keep *) logic [4:0] rd_word_step;
+  (* keep *) logic [2:0] requests_hold;
+  (* keep *) logic [2:0] requests_step;
+
+  // Prepare both outcomes of the grant as kept nets, so that synthesis leaves only a multiplexer behind the grant,
+  // which arrives late from the hub arbiter. A start only reaches an idle lane, which has no request pending.
+  assign rd_step = rd_req && rd_gnt;
+  assign rd_req_hold = start ? start_words != '0 : rd_req;
+  assign rd_req_step = requests_left != 3'd1;
+  assign rd_word_hold = start ? start_word : rd_word;
+  assign rd_word_step = rd_word + 5'd1;
+  assign requests_hold = start ? start_words : requests_left;
+  assign requests_step = requests_left - 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_req <= 1'b0;
-    end else if (start) begin
-      rd_req <= start_words != '0;
-    end else if (rd_req && rd_gnt) begin
-      rd_req <= requests_left != 3'd1;
+    end else begin
+      rd_req <= rd_step ? rd_req_step : rd_req_hold;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_word <= rd_step ? rd_word_step : rd_word_hold;
+    requests_left <= rd_step ? requests_step : requests_hold;
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       rd_slot <= start_slot;
-      rd_word <= start_word;
-      requests_left <= start_words;
-    end else if (rd_req && rd_gnt) begin
-      rd_word <= rd_word + 5'd1;
-      requests_left <= requests_left - 3'd1;
     end
   end
 
@@ -206,10 +222,8 @@ module rsm_lane
       logic in_prb;
       logic crs_re;
       logic dmrs_re;
-      logic [2:0] residue;
-      residue = 3'(phase) + 3'(k);
       in_prb = prbs[prb_index];
-      crs_re = crs_symbol && (residue == 3'(crs_shift) || residue == 3'(crs_shift) + 3'd3);
+      crs_re = crs_pattern[phase][k];
       dmrs_re = dmrs_symbol && k == int'(phase) + 1;
       data_re[k] = in_prb && !crs_re && !dmrs_re;
       if (!in_prb || crs_re) begin
@@ -232,18 +246,23 @@ module rsm_lane
   assign data_count = preceding[3] + 3'(data_re[3]);
   assign consumed = qam16 ? {data_count, 2'b00} : {1'b0, data_count, 1'b0};
 
-  // sixteen bits from the pointer, largest shift first
+  // sixteen bits from the pointer, word first and then bit
+  logic [447:0] padded;
+  logic [78:0] word_pair;
   logic [15:0] window;
 
+  // Select the pointer's word and the start of the next one before the bit shift, because a full shift of the
+  // buffer puts each high pointer bit on several hundred multiplexers.
+  assign padded = {64'd0, buffer};
+
   always_comb begin
-    logic [383:0] shifted;
-    shifted = buffer;
-    for (int stage = 8; stage >= 0; stage--) begin
-      if (bit_pointer[stage]) begin
-        shifted = shifted >> (1 << stage);
+    word_pair = '0;
+    for (int word = 0; word < 6; word++) begin
+      if (bit_pointer[8:6] == 3'(word)) begin
+        word_pair = padded[64 * word +: 79];
       end
     end
-    window = shifted[15:0];
+    window = 16'(word_pair >> bit_pointer[5:0]);
   end
 
   logic [3:0][5:0] codes;
@@ -257,6 +276,18 @@ module rsm_lane
         bits = {2'b00, window[2 * preceding[k] +: 2]};
       end
       codes[k] = {bits, re_kind[k]};
+    end
+  end
+
+  // Work out the CRS REs of each beat phase at the start, because crs_shift comes from a register far away in the
+  // mapper.
+  logic [2:0][3:0] start_crs_pattern;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        start_crs_pattern[p][k] = start_crs && (p + k == int'(crs_shift) || p + k == int'(crs_shift) + 3);
+      end
     end
   end
 
@@ -299,7 +330,7 @@ module rsm_lane
   always_ff @(posedge clk) begin
     if (start) begin
       prbs <= start_prbs;
-      crs_symbol <= start_crs;
+      crs_pattern <= start_crs_pattern;
       dmrs_symbol <= start_dmrs;
       qam16 <= start_qam16;
       words <= start_words;
@@ -308,14 +339,20 @@ module rsm_lane
       phase <= '0;
     end else if (produce) begin
       bit_pointer <= bit_pointer + 9'(consumed);
-      beat_code <= codes;
-      beat_final <= last_beat;
       if (phase == 2'd2) begin
         phase <= '0;
         prb_index <= prb_index + 3'd1;
       end else begin
         phase <= phase + 2'd1;
       end
+    end
+  end
+
+  // load the beat, which a start never meets
+  always_ff @(posedge clk) begin
+    if (produce) begin
+      beat_code <= codes;
+      beat_final <= last_beat;
     end
   end
 

@@ -435,6 +435,26 @@ module rsm_mapper
   assign offset_now = entry_offset[bits_index];
   assign end_bit = 10'(offset_now[5:0]) + 10'(bits_count);
 
+  // Advance the entry's bit offset in the first cycle of the start stage rather than at the start, to keep the
+  // offsets off the start decision. No other symbol reads an offset before this one has started.
+  logic offset_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_write <= 1'b0;
+    end else begin
+      offset_write <= bits_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offset_write) begin
+      entry_offset[next_index] <= next_offset;
+    end else if (list_push && push_index != 5'(LIST_MAX)) begin
+      entry_offset[push_index[3:0]] <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
@@ -477,48 +497,48 @@ module rsm_mapper
   logic [4:0] head_beat;
   logic fifo_room;
   logic [LANES-1:0] lane_match;
+  logic [LANES-1:0] continue_select;
+  logic [LANES-1:0] free_select;
+  logic [LANES-1:0] chosen_select;
   logic continue_hit;
   logic hazard;
   logic free_hit;
-  logic [1:0] continue_lane;
-  logic [1:0] free_lane;
   logic [1:0] chosen_lane;
 
-  // Start only when the symbol ahead has at most nine beats left, so that the first beat of the new one follows it directly and still meets the latency limit.
-  assign fifo_room = fifo_count == 2'd0 || (fifo_count == 2'd1 && head_beat >= 5'd9);
-
-  always_comb begin
-    continue_hit = 1'b0;
-    continue_lane = '0;
-    hazard = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_match[lane] = lane_owned[lane] && lane_owner[lane] == next_index;
-      if (lane_match[lane] && lane_idle[lane]) begin
-        continue_hit = 1'b1;
-        continue_lane = 2'(lane);
-      end
-      if (lane_match[lane] && lane_saving[lane]) begin
-        hazard = 1'b1;
+  // Compare the owners with the waiting entry as it enters the next stage, so that the start decision sees only a
+  // registered match. The owners change only on a start, and a start never shares a cycle with bits_valid.
+  always_ff @(posedge clk) begin
+    if (bits_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_match[lane] <= lane_owned[lane] && lane_owner[lane] == bits_index;
       end
     end
-    free_hit = 1'b0;
-    free_lane = '0;
+  end
+
+  // pick the owning lane, else the next idle lane after the last one
+  always_comb begin
+    continue_select = lane_match & lane_idle;
+    continue_hit = |continue_select;
+    hazard = |(lane_match & lane_saving);
+    free_select = '0;
     for (int step = LANES; step >= 1; step--) begin
       if (lane_idle[2'(last_lane + 2'(step))]) begin
-        free_hit = 1'b1;
-        free_lane = 2'(last_lane + 2'(step));
+        free_select = '0;
+        free_select[2'(last_lane + 2'(step))] = 1'b1;
+      end
+    end
+    free_hit = |lane_idle;
+    chosen_select = continue_hit ? continue_select : free_select;
+    chosen_lane = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chosen_select[lane]) begin
+        chosen_lane = 2'(lane);
       end
     end
   end
 
   assign launch = phase == SYMBOLS && next_valid && fifo_room && (continue_hit || (free_hit && !hazard));
-  assign chosen_lane = continue_hit ? continue_lane : free_lane;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_start[lane] = launch && chosen_lane == 2'(lane);
-    end
-  end
+  assign lane_start = launch ? chosen_select : '0;
 
   // An entry is owned by at most one lane, the one that ran its latest narrowband-symbol.
   always_ff @(posedge clk) begin
@@ -546,9 +566,6 @@ module rsm_mapper
   always_ff @(posedge clk) begin
     if (launch) begin
       lane_owner[chosen_lane] <= next_index;
-      entry_offset[next_index] <= next_offset;
-    end else if (list_push && push_index != 5'(LIST_MAX)) begin
-      entry_offset[push_index[3:0]] <= '0;
     end
   end
 
@@ -699,45 +716,78 @@ module rsm_mapper
   end
 
   // started narrowband-symbols in output order
-  logic [1:0][1:0] ring_lane;
   logic [1:0][3:0] ring_nb;
   logic [1:0][3:0] ring_symbol;
   logic [1:0][30:0] ring_seed;
   logic fifo_tail;
-  logic head_valid;
+  logic [LANES-1:0] head_select;
+  logic [LANES-1:0] second_select;
+  logic beat_free;
   logic take;
-  logic [1:0] head_lane;
+  logic head_done;
 
+  // Keep the lane of the head and of the entry behind it as registered one-hot selects, so that the beat handshake
+  // never waits for a lookup through the head pointer. An empty position holds all zeros.
   assign fifo_tail = fifo_head + 1'(fifo_count);
-  assign head_lane = ring_lane[fifo_head];
-  assign head_valid = fifo_count != '0 && lane_beat_valid[head_lane];
-  assign take = head_valid && (!beat_valid || beat_ready);
+  assign beat_free = !beat_valid || beat_ready;
+  assign take = |(head_select & lane_beat_valid) && beat_free;
+  assign head_done = take && head_beat == 5'd17;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_beat_take[lane] = take && head_lane == 2'(lane);
+      lane_beat_take[lane] = head_select[lane] && lane_beat_valid[lane] && beat_free;
     end
   end
 
+  // next count and head beat
+  logic [1:0] count_next;
+  logic [4:0] beat_next;
+
+  always_comb begin
+    count_next = fifo_count + 2'(launch) - 2'(head_done);
+    beat_next = head_beat;
+    if (head_done) begin
+      beat_next = '0;
+    end else if (take) begin
+      beat_next = head_beat + 5'd1;
+    end
+  end
+
+  // Start only when the symbol ahead has at most nine beats left, so that the first beat of the new one follows it
+  // directly and still meets the latency limit. The rule is evaluated on the next count and beat and registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_count <= '0;
       fifo_head <= 1'b0;
       head_beat <= '0;
+      fifo_room <= 1'b1;
     end else begin
-      if (take && head_beat == 5'd17) begin
-        head_beat <= '0;
+      fifo_count <= count_next;
+      head_beat <= beat_next;
+      fifo_room <= count_next == 2'd0 || (count_next == 2'd1 && beat_next >= 5'd9);
+      if (head_done) begin
         fifo_head <= !fifo_head;
-      end else if (take) begin
-        head_beat <= head_beat + 5'd1;
       end
-      fifo_count <= fifo_count + 2'(launch) - 2'(take && head_beat == 5'd17);
+    end
+  end
+
+  // A start is only allowed with at most one symbol queued, so it either becomes the head or waits behind it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= '0;
+      second_select <= '0;
+    end else if (head_done) begin
+      head_select <= second_select | lane_start;
+      second_select <= '0;
+    end else if (fifo_count == 2'd0) begin
+      head_select <= lane_start;
+    end else begin
+      second_select <= second_select | lane_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      ring_lane[fifo_tail] <= chosen_lane;
       ring_nb[fifo_tail] <= next_nb;
       ring_symbol[fifo_tail] <= next_symbol;
     end
@@ -751,11 +801,18 @@ module rsm_mapper
   logic [23:0] head_code;
   logic [127:0] packed_data;
 
-  assign head_code = lane_beat_code[head_lane];
+  always_comb begin
+    head_code = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_code = head_code | (head_select[lane] ? lane_beat_code[lane] : 24'd0);
+    end
+  end
 
+  // The generator restarts on beat 0 whether or not the beat is taken in this cycle, because its output is only
+  // captured with the beat and its state only moves on a take. This keeps the take off the data path.
   rsm_dmrs u_dmrs (
     .clk(clk),
-    .first(take && head_beat == '0),
+    .first(head_beat == '0),
     .advance(take),
     .nb(ring_nb[fifo_head]),
     .seed(ring_seed[fifo_head]),
@@ -795,8 +852,10 @@ module rsm_mapper
     end
   end
 
+  // Load the beat register whenever it is free, not only on a take, because its contents count only with
+  // beat_valid. This keeps the lane handshake off the enable of the wide register.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (beat_free) begin
       beat_data <= packed_data;
       beat_last <= head_beat == 5'd17;
       beat_tag <= {sf.cell_index, ring_nb[fifo_head], sf.n_abs, ring_symbol[fifo_head], head_beat};

@@ -159,7 +159,8 @@ def box_of(component, sizes):
     if component["orient"] in ROTATED:
         width, height = height, width
     x, y = component["location"]
-    return (x, y, x + width, y + height)
+    # Round to the 1 nm database unit, so that sums of LEF sizes compare exactly.
+    return tuple(round(value, 3) for value in (x, y, x + width, y + height))
 
 
 def overlaps(first, second):

@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is ``func`` at SS with
+5% OCV and 30 ps setup uncertainty; at placement the clocks are ideal and
+the wires estimated. WNS and TNS are in ps for ``clk_core``, the only group
+that failed; ``clk_coder`` and the crossing bounds met in every run. Area is
+the standard-cell area reported after detailed placement (macros left out).
+
+=====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
+Run    Commit      Stage reached       WNS       TNS          Failing  Hold   Overflow  DRC  Area um2  Decided
+=====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
+r01    5e00cb6     synthesis           \-        \-           \-       \-     \-        \-   \-        ``WINDOW_ENTRIES`` = 48
+r02    75181b7     detailed placement  -780.9    -882,958     1,863    23.3   \-        \-   9,540     H = 135 um; ripple encoders
+r03    0a6e108     detailed placement  -287.3    -35,055      422      23.2   \-        \-   9,540     prefix encoders
+r04    e0579c8     detailed placement  -140.0    -6,091       74       23.2   \-        \-   9,540     registered cell match and claim
+r05    ab101f0     detailed placement  -98.5     -3,929       61       23.3   \-        \-   9,537     registered pending scan next
+=====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
+
+Records: r01_first_synthesis.rst, r02_first_placement.rst,
+r05_placement_closure.rst.

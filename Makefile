@@ -26,7 +26,7 @@ cases:
 # Build the bench once and run every run of design.json
 $(SIM_DIR)/Vrsm_tb: $(DESIGN_FILES) $(SIM_MODELS) tb/rsm_tb.sv
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing -O2 -j $(JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -O2 -j $(JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Irtl --top-module rsm_tb --Mdir $(SIM_DIR)/obj -o ../Vrsm_tb \
 	  $(DESIGN_FILES) $(SIM_MODELS) tb/rsm_tb.sv > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
 

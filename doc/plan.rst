@@ -184,3 +184,45 @@ entries and 61,511 at 48 (record r01 in ``runs/``), so ``WINDOW_ENTRIES`` is
 48, the allowed value nearest the planned 47,000. The design stays about a
 third above the planned count, and ``scripts/check_cells.py`` reports the
 difference.
+
+Verification
+------------
+
+The reference model (``model/rsm_model.py``) is written from the interface
+alone and is transaction level: packets apply atomically, in order, and
+each SUBFRAME gives its narrowband-symbols bit-exact. ``model/gen_cases.py``
+builds every case from scenario code and writes its stimulus and expected
+beats to ``tests/cases/``. The self-checking testbench (``tb/rsm_tb.sv``)
+drives the stimulus at the ports, compares every accepted beat in order and
+checks the handshake and reset rules of every port in every run.
+
+===================================  ===================================================
+Run                                  Covers
+===================================  ===================================================
+``test=workload``                    all six cells, lists of one to five entries, slots
+                                     of one bank; prints ``FIGURE symbol_cycles``; power
+``test=basic``                       QPSK over a block of four subframes, 16QAM, PSS,
+                                     SSS, PBCH, CRS, DMRS, partial allocations
+``test=collide``                     claims lost every second hop interval, counting,
+                                     end subframes, invalid subframes, retuning
+``test=slots``                       header for a bound slot, grant before its codeword,
+                                     a second grant for a running timeline's slot
+``test=oversize``                    grant too large for its codeword, largest legal
+                                     grants, bad lengths and word counts
+``test=backpressure +stall=long``    stalls of 20 to 100 cycles inside narrowband-symbols
+``test=fifo +cwgap=3``               FIFO full behind a waiting header, FIFO empty
+``test=config +stall=random``        settings changed mid-timeline, unknown and short
+                                     packets, a full window
+``test=reset_core``                  core reset in mid-traffic, a transfer in the first
+                                     cycle after it
+``test=reset_coder``                 coder reset in mid-codeword, a transfer in the first
+                                     cycle after it
+``test=scramble``                    claim lost in a block's first subframe, a late
+                                     codeword, an invalid first subframe
+``test=window``                      every entry and slot, lists of 16, random cell
+                                     settings, repetition counts with single high bits
+===================================  ===================================================
+
+The RTL carries assertions on the start-to-first-beat latency of the mapper
+(at most 11 cycles to the output stage, 12 at ``re_data``) and on the
+registered lowest free entry of the scheduler.

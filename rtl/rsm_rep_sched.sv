@@ -66,6 +66,7 @@ module rsm_rep_sched
     BIND_PICK,
     BIND_SLOT,
     BIND_QUERY,
+    BIND_COMPARE,
     BIND_CHECK,
     SETTLE,
     CLAIM,
@@ -133,24 +134,31 @@ module rsm_rep_sched
   logic [INDEX_BITS-1:0] pending_first;
   logic [12:0] need_bits;
   logic [12:0] need_bits_q;
+  logic slot_full;
+  logic grant_fits;
   logic [7:0] res_per_prb;
 
   // free entry for a grant
-  // The lowest free entry is registered a cycle ahead. Grants come at least
-  // three cycles apart and never during a step, so it is always current when
-  // a grant arrives; the assertion below checks that.
-  logic [ENTRIES-1:0] free;
+  // The free vector and its lowest entry are registered in two steps. Grants
+  // come at least three cycles apart and never during a step, so the lowest
+  // free entry is current when a grant arrives; the assertion below checks
+  // that.
+  logic [ENTRIES-1:0] free_q;
   logic [ENTRIES-1:0] free_lowest;
   logic [ENTRIES-1:0] free_lowest_q;
+  logic [ENTRIES-1:0] load_q;
 
-  assign free = ~entry_valid;
-  assign free_lowest = free & (~free + ENTRIES'(1));
+  assign free_lowest = free_q & (~free_q + ENTRIES'(1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      free_q <= '0;
       free_lowest_q <= '0;
+      load_q <= '0;
     end else begin
-      free_lowest_q <= free_lowest & ~load;
+      free_q <= ~entry_valid;
+      free_lowest_q <= free_lowest & ~load & ~load_q;
+      load_q <= load;
     end
   end
 
@@ -158,7 +166,7 @@ module rsm_rep_sched
 
   always_ff @(posedge clk) begin
     if (rst_n && grant_valid) begin
-      assert (free_lowest_q == free_lowest)
+      assert (free_lowest_q == (~entry_valid & (entry_valid + ENTRIES'(1))))
         else $error("lowest free entry is stale at a grant");
     end
   end
@@ -399,12 +407,18 @@ module rsm_rep_sched
 
         BIND_QUERY: begin
           need_bits_q <= need_bits;
+          state <= BIND_COMPARE;
+        end
+
+        BIND_COMPARE: begin
+          slot_full <= query_state == SLOT_FULL;
+          grant_fits <= need_bits_q <= {1'b0, query_length};
           state <= BIND_CHECK;
         end
 
         BIND_CHECK: begin
-          if (query_state == SLOT_FULL) begin
-            if (need_bits_q <= {1'b0, query_length}) begin
+          if (slot_full) begin
+            if (grant_fits) begin
               bind_valid <= 1'b1;
               bind_slot <= query_slot;
               bind_set[pick] <= 1'b1;
@@ -509,7 +523,7 @@ module rsm_rep_sched
     if (!rst_n) begin
       hold_admission <= 1'b0;
     end else begin
-      hold_admission <= state == UPDATE || state == BIND_WAIT || state == BIND_PICK || state == BIND_SLOT || state == BIND_QUERY || state == BIND_CHECK;
+      hold_admission <= state == UPDATE || state == BIND_WAIT || state == BIND_PICK || state == BIND_SLOT || state == BIND_QUERY || state == BIND_COMPARE || state == BIND_CHECK;
     end
   end
 

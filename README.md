@@ -12,16 +12,24 @@ SRAM macros in an L-shaped outline.
 
 ## Targets
 
+Figures are from the runs in `runs/` (table in `runs/index.rst`) and from
+commit 413c12c unless a row says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, placed, `func` | 983.04 MHz, WNS >= -51 ps at placement | see runs/ | |
-| throughput `symbol_cycles` | at most 18 | 18 | bench, `test=workload` |
-| instances | about 47,000 plus 11 macros | see runs/ | |
-| utilization | 50% of the L core outside macros | see runs/ | |
-| SLVT share | at most 32% | not measured yet | |
-| static IR drop | at most 3% per rail | not run yet | |
+| core clock, `func` at SS, placed, ideal clocks | 983.04 MHz; within 5% at placement (WNS >= -51 ps) | WNS +8.0 ps, 0 failing, hold +23.3 ps | r06 |
+| coder clock, `func` at SS, placed | 737.28 MHz | WNS +428.7 ps | r06 |
+| crossing and reset bounds | at most 1.0 ns | +47.2 ps slack | r06 |
+| throughput `symbol_cycles` | at most 18 | 18 | bench `test=workload` |
+| instances | about 47,000 plus 11 macros | 62,619 at 48 entries (+33%), open | r01, `scripts/check_cells.py` |
+| utilization over the L | 50% on the base netlist | 50.2% at H = 135 um | r06, `scripts/check_floorplan.py` |
+| SLVT share | at most 32% | 0% at placement (SLVT not yet used) | `scripts/check_cells.py` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | `signoff --only coverage` |
+| hold at FF, routed timing, IR drop, DRC, LVS | see the specification | not run yet | |
 
-The design is not signed off. Open items are listed in `signoff/pending`.
+The design is not signed off: no routed database exists yet, so no whole
+`signoff run` has been made. Open items are listed in `signoff/pending`.
 
 ## Tools
 

@@ -64,6 +64,7 @@ module rsm_rep_sched
     UPDATE,
     BIND_WAIT,
     BIND_PICK,
+    BIND_GATHER,
     BIND_SLOT,
     BIND_QUERY,
     BIND_COMPARE,
@@ -72,10 +73,12 @@ module rsm_rep_sched
     CLAIM,
     LIST_WAIT,
     LIST_PICK,
+    LIST_GATHER,
     LIST_PUSH,
     WAIT_MAPPER,
     RELEASE_WAIT,
     RELEASE_PICK,
+    RELEASE_GATHER,
     RELEASE_SEND,
     FREE
   } state_t;
@@ -260,6 +263,52 @@ module rsm_rep_sched
     end
   end
 
+  // fields of the picked entry, gathered in two steps
+  // The entries are spread over the window fence, so their fields are first
+  // selected within groups of eight into registers, then between groups.
+  localparam int GROUPS = (ENTRIES + 7) / 8;
+
+  typedef struct packed {
+    logic [5:0] slot;
+    logic [3:0] nb;
+    logic [2:0] prb_start;
+    logic [2:0] prb_num;
+    logic qam16;
+    logic [3:0] first_sym;
+    logic [2:0] start_sym;
+    logic [15:0] rnti;
+  } fields_t;
+
+  fields_t [ENTRIES-1:0] entry_fields;
+  fields_t [GROUPS-1:0] group_fields;
+  fields_t picked;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_fields[e].slot = entry_slot[e];
+      entry_fields[e].nb = entry_nb[e];
+      entry_fields[e].prb_start = entry_prb_start[e];
+      entry_fields[e].prb_num = entry_prb_num[e];
+      entry_fields[e].qam16 = entry_qam16[e];
+      entry_fields[e].first_sym = entry_first_sym[e];
+      entry_fields[e].start_sym = entry_start_sym[e];
+      entry_fields[e].rnti = entry_rnti[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_fields[g] <= '0;
+      for (int k = 0; k < 8; k++) begin
+        if (g * 8 + k < ENTRIES && pick[2:0] == 3'(k)) begin
+          group_fields[g] <= entry_fields[g * 8 + k];
+        end
+      end
+    end
+  end
+
+  assign picked = group_fields[pick >> 3];
+
   // bits a grant needs in one subframe, from the fields of the picked entry
   logic [2:0] pick_start_sym;
   logic [2:0] pick_prb_num;
@@ -385,7 +434,7 @@ module rsm_rep_sched
           if (pending_any) begin
             pick <= pending_first;
             done_mask <= done_mask | pending_lowest;
-            state <= BIND_SLOT;
+            state <= BIND_GATHER;
           end else begin
             state <= SETTLE;
           end
@@ -397,11 +446,15 @@ module rsm_rep_sched
           state <= CLAIM;
         end
 
+        BIND_GATHER: begin
+          state <= BIND_SLOT;
+        end
+
         BIND_SLOT: begin
-          query_slot <= entry_slot[pick];
-          pick_start_sym <= entry_start_sym[pick];
-          pick_prb_num <= entry_prb_num[pick];
-          pick_qam16 <= entry_qam16[pick];
+          query_slot <= picked.slot;
+          pick_start_sym <= picked.start_sym;
+          pick_prb_num <= picked.prb_num;
+          pick_qam16 <= picked.qam16;
           state <= BIND_QUERY;
         end
 
@@ -453,23 +506,27 @@ module rsm_rep_sched
           if (pending_any) begin
             pick <= pending_first;
             done_mask <= done_mask | pending_lowest;
-            state <= LIST_PUSH;
+            state <= LIST_GATHER;
           end else begin
             list_end <= 1'b1;
             state <= WAIT_MAPPER;
           end
         end
 
+        LIST_GATHER: begin
+          state <= LIST_PUSH;
+        end
+
         LIST_PUSH: begin
           list_push <= 1'b1;
           list_entry.entry <= 7'(pick);
-          list_entry.slot <= entry_slot[pick];
-          list_entry.nb <= entry_nb[pick];
-          list_entry.prb_start <= entry_prb_start[pick];
-          list_entry.prb_num <= entry_prb_num[pick];
-          list_entry.qam16 <= entry_qam16[pick];
-          list_entry.first_sym <= entry_first_sym[pick];
-          list_entry.rnti <= entry_rnti[pick];
+          list_entry.slot <= picked.slot;
+          list_entry.nb <= picked.nb;
+          list_entry.prb_start <= picked.prb_start;
+          list_entry.prb_num <= picked.prb_num;
+          list_entry.qam16 <= picked.qam16;
+          list_entry.first_sym <= picked.first_sym;
+          list_entry.rnti <= picked.rnti;
           state <= LIST_PICK;
         end
 
@@ -490,16 +547,20 @@ module rsm_rep_sched
           if (pending_any) begin
             pick <= pending_first;
             done_mask <= done_mask | pending_lowest;
-            state <= RELEASE_SEND;
+            state <= RELEASE_GATHER;
           end else begin
             release_free <= 1'b1;
             state <= FREE;
           end
         end
 
+        RELEASE_GATHER: begin
+          state <= RELEASE_SEND;
+        end
+
         RELEASE_SEND: begin
           release_valid <= 1'b1;
-          release_slot <= entry_slot[pick];
+          release_slot <= picked.slot;
           state <= RELEASE_PICK;
         end
 
@@ -523,7 +584,7 @@ module rsm_rep_sched
     if (!rst_n) begin
       hold_admission <= 1'b0;
     end else begin
-      hold_admission <= state == UPDATE || state == BIND_WAIT || state == BIND_PICK || state == BIND_SLOT || state == BIND_QUERY || state == BIND_COMPARE || state == BIND_CHECK;
+      hold_admission <= state == UPDATE || state == BIND_WAIT || state == BIND_PICK || state == BIND_GATHER || state == BIND_SLOT || state == BIND_QUERY || state == BIND_COMPARE || state == BIND_CHECK;
     end
   end
 

@@ -12,10 +12,16 @@ Run    Commit      Stage reached       WNS       TNS          Failing  Hold   Ov
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 r01    5e00cb6     synthesis           \-        \-           \-       \-     \-        \-   \-        ``WINDOW_ENTRIES`` = 48
 r02    75181b7     detailed placement  -780.9    -882,958     1,863    23.3   \-        \-   9,540     H = 135 um; ripple encoders
-r03    0a6e108     detailed placement  -287.3    -35,055      422      23.2   \-        \-   9,540     prefix encoders
-r04    e0579c8     detailed placement  -140.0    -6,091       74       23.2   \-        \-   9,540     registered cell match and claim
-r05    ab101f0     detailed placement  -98.5     -3,929       61       23.3   \-        \-   9,537     registered pending scan next
+r03    799a383 *   detailed placement  -287.3    -35,055      422      23.2   \-        \-   9,540     prefix encoders
+r04    799a383 *   detailed placement  -140.0    -6,091       74       23.2   \-        \-   9,540     registered cell match and claim
+r05    e0579c8 *   detailed placement  -98.5     -3,929       61       23.3   \-        \-   9,537     registered pending scan next
+r06    20f09ae *   detailed placement  +8.0      0            0        23.3   \-        \-   9,572     mapper selects registered
+r07    413c12c     detailed placement  -29.0     -253         24       23.2   \-        \-   9,568     CI build; bind compare, free AND chain
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
+
+A commit marked * is the nearest one: the run was made on the working
+tree while the change was being written, and the commit took that change.
+r04 to r06 also held the mapper rework of 413c12c in progress.
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r05_placement_closure.rst.

@@ -47,8 +47,8 @@ test:
 	python3 model/rsm_model.py > $(CI_OUT)/model.log 2>&1 || (tail -20 $(CI_OUT)/model.log; exit 1)
 	python3 model/gen_cases.py > $(CI_OUT)/cases.log 2>&1 || (tail -20 $(CI_OUT)/cases.log; exit 1)
 	git diff --exit-code --stat -- tests/cases
-	@echo "function checks: lock, design, bench, mutants"
-	@signoff run signoff/rsm.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1 & \
+	@echo "function checks: lock, design, bench, coverage, mutants"
+	@signoff run signoff/rsm.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1 & \
 	function_pid=$$!; \
 	status=0; \
 	echo "flow to placement"; \

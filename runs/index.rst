@@ -17,6 +17,8 @@ r04    799a383 *   detailed placement  -140.0    -6,091       74       23.2   \-
 r05    e0579c8 *   detailed placement  -98.5     -3,929       61       23.3   \-        \-   9,537     registered pending scan next
 r06    20f09ae *   detailed placement  +8.0      0            0        23.3   \-        \-   9,572     mapper selects registered
 r07    413c12c     detailed placement  -29.0     -253         24       23.2   \-        \-   9,568     CI build; bind compare, free AND chain
+r08    bfb61b3     detailed placement  -88.9     -150         2        23.3   \-        \-   9,570     picked-entry fields span the fence
+r09    2aef740     detailed placement  +20.7     0            0        23.3   \-        \-   9,698     met at placement
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working

@@ -39,11 +39,17 @@ set_output_delay {*}$outside -min 0 [get_ports {re_valid re_data[*] re_last re_t
 set_input_delay {*}$outside -max 410 [get_ports re_ready]
 set_input_delay {*}$outside -min 0 [get_ports re_ready]
 
-# Scan ports
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+# Scan ports of the 15 core chains
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in scan_in[$chain]
+  lappend core_scan_out scan_out[$chain]
+}
+set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports $core_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 # Codeword stream from the coder
 set outside [at_mean_arrival clk_coder]
@@ -51,6 +57,12 @@ set_input_delay {*}$outside -max 610 [get_ports {cw_valid cw_data[*] cw_last}]
 set_input_delay {*}$outside -min 0 [get_ports {cw_valid cw_data[*] cw_last}]
 set_output_delay {*}$outside -max 610 [get_ports cw_ready]
 set_output_delay {*}$outside -min 0 [get_ports cw_ready]
+
+# Scan ports of the coder chain
+set_input_delay {*}$outside -max [expr {0.4 * 1356.337}] [get_ports scan_in[15]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[15]]
+set_output_delay {*}$outside -max [expr {0.4 * 1356.337}] [get_ports scan_out[15]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[15]]
 
 # Resets
 # Give each reset a zero input delay on its own clock, only so that its synchronizer input is a clocked endpoint, and

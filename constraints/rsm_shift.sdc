@@ -29,8 +29,14 @@ source /opt/signoff/sdc.tcl
 # Ports of the core clock
 # The resets reach the registers through the synchronizer bypass in this mode, so they are timed like data.
 set outside [at_mean_arrival clk_core]
-set core_inputs [get_ports {cmd_valid cmd_data[*] cmd_last re_ready scan_in[*] rst_core_n}]
-set core_outputs [get_ports {cmd_ready re_valid re_data[*] re_last re_tag[*] scan_out[*]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in scan_in[$chain]
+  lappend core_scan_out scan_out[$chain]
+}
+set core_inputs [get_ports [concat {cmd_valid cmd_data[*] cmd_last re_ready rst_core_n} $core_scan_in]]
+set core_outputs [get_ports [concat {cmd_ready re_valid re_data[*] re_last re_tag[*]} $core_scan_out]]
 set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max [expr {0.4 * $shift_period}] $core_outputs
@@ -38,15 +44,15 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # Ports of the coder clock
 set outside [at_mean_arrival clk_coder]
-set coder_inputs [get_ports {cw_valid cw_data[*] cw_last rst_coder_n}]
+set coder_inputs [get_ports {cw_valid cw_data[*] cw_last rst_coder_n scan_in[15]}]
+set coder_outputs [get_ports {cw_ready scan_out[15]}]
 set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $coder_inputs
 set_input_delay {*}$outside -min 0 $coder_inputs
-set_output_delay {*}$outside -max [expr {0.4 * $shift_period}] [get_ports cw_ready]
-set_output_delay {*}$outside -min 0 [get_ports cw_ready]
+set_output_delay {*}$outside -max [expr {0.4 * $shift_period}] $coder_outputs
+set_output_delay {*}$outside -min 0 $coder_outputs
 
 # Codeword FIFO crossing
-# Bound the paths between registers of the two clocks as in the functional mode. The bound names registers rather
-# than clocks because scan_in and scan_out are timed against clk_core, whichever clock their chain runs on.
+# Bound the paths between registers of the two clocks as in the functional mode.
 set core_registers [all_registers -clock clk_core]
 set coder_registers [all_registers -clock clk_coder]
 set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $coder_registers

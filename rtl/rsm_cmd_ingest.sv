@@ -66,7 +66,10 @@ module rsm_cmd_ingest (
   logic word_last;
   logic have_word;
 
-  assign push = cmd_valid & cmd_ready;
+  // Take words on the registered ready, so that the raw reset reaches no
+  // register. A word taken in the cycles before the synchronized reset acts
+  // is cleared with the queue, and L2 saw cmd_ready low and keeps it.
+  assign push = cmd_valid & ready_q;
   assign have_word = queue_count != 2'd0;
   assign word = queue[0][63:0];
   assign word_last = queue[0][64];

@@ -32,7 +32,10 @@ module rsm_re_out
   assign beat_ready = !skid_valid;
   assign idle = !out_valid & !skid_valid;
   assign accept = beat_valid & !skid_valid;
-  assign out_free = !out_valid | (re_valid & re_ready);
+  // Advance on the registered valid, so that the raw reset reaches no
+  // register. A beat that leaves in the cycles before the synchronized reset
+  // acts belongs to a narrowband-symbol that the reset cuts anyway.
+  assign out_free = !out_valid | (out_valid & re_ready);
 
   // valid flags
   always_ff @(posedge clk) begin

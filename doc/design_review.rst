@@ -169,3 +169,50 @@ Second review
      - Both follow the absolute subframe number, invalid subframes
        included. Only the repetition count skips them.
      - ``test=collide`` and ``test=scramble``
+
+Own findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A header admitted for a full slot between the bind scan's query and
+       its bind left the entry bound to a slot that was being rewritten.
+     - serious
+     - The scheduler holds header admission from its step update until a
+       cycle after its last bind.
+     - ``test=slots``, ``test=window``
+   * - O2
+     - A SUBFRAME word sat in the two-word input queue while the next packet
+       was also taken, so a packet after a SUBFRAME was accepted before the
+       subframe had been sent.
+     - moderate
+     - The command port closes behind the first word of a SUBFRAME until
+       its last beat has left the RE bus.
+     - every run (bench check on the packet after a SUBFRAME)
+   * - O3
+     - The raw core reset reached the command queue and the output stage
+       through the gated ready and valid, an unsynchronized path into
+       hundreds of registers.
+     - moderate
+     - Both advance on their registered ready and valid. Only the codeword
+       port keeps the raw gating on its handshake, because a word that the
+       FIFO took while the coder saw ``cw_ready`` low could be a header,
+       and its codeword would then be dropped.
+     - sign-off ``crossings``; ``test=reset_core``
+   * - O4
+     - A lane's first word after a start could contend with a lane of an
+       older narrowband-symbol on one bank, and a late word would leave a
+       gap on the RE bus.
+     - moderate
+     - Starts are at least 18 cycles apart and each lane fetches its whole
+       narrowband-symbol (at most six words) within six cycles, so lanes
+       never contend in practice; bank arbitration stays round-robin.
+     - ``test=workload`` (``symbol_cycles`` = 18 with slots of one bank)

@@ -19,6 +19,7 @@ r06    20f09ae *   detailed placement  +8.0      0            0        23.3   \-
 r07    413c12c     detailed placement  -29.0     -253         24       23.2   \-        \-   9,568     CI build; bind compare, free AND chain
 r08    bfb61b3     detailed placement  -88.9     -150         2        23.3   \-        \-   9,570     picked-entry fields span the fence
 r09    2aef740     detailed placement  +20.7     0            0        23.3   \-        \-   9,698     met at placement
+r10    6dbc323     detailed placement  +19.2     0            0        17.8   \-        \-   9,710     raw resets off internal registers
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working

@@ -2,12 +2,13 @@ include = ["signoff/rsm.limits.toml", "signoff/rsm_power.toml"]
 design = "design.json"
 
 [vars]
+run = "rsm"
 stage = "final"
 
 [files]
-synth = "build/rsm/synth.v"
-odb = "build/rsm/$stage.odb"
-gds = "build/rsm/final.gds"
+synth = "build/$run/synth.v"
+odb = "build/$run/$stage.odb"
+gds = "build/$run/final.gds"
 
 [[mode]]
 name = "func"
@@ -33,10 +34,10 @@ reason = "scan flops are swapped in and stitched into chains after placement, so
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_coder_n", "u_core_rst.stage2_reg", "u_coder_rst.stage2_reg"]
+from = ["rst_core_n", "rst_coder_n", "u_core_rst.stage2_reg"]
 to = ["cw_ready", "u_cw_fifo.*"]
 modes = ["func"]
-reason = "cw_ready is gated by both resets as they assert, so that no codeword word is taken from the first edge of either reset; the FIFO's write side takes words on that same handshake, so the coder and the FIFO agree on every word, and the synchronized resets clear the write side two cycles later"
+reason = "cw_ready is gated by both resets as they assert, so no codeword word is taken from the first edge of either reset. The write side takes words on that same handshake, which keeps the coder and the FIFO in step on every word, and the synchronized resets clear the write side two cycles later."
 
 [[crossing]]
 scheme = "reset"

@@ -13,16 +13,16 @@ SRAM macros in an L-shaped outline.
 ## Targets
 
 Figures are from the runs in `runs/` (table in `runs/index.rst`) and from
-commit 2aef740 unless a row says otherwise.
+commit 6dbc323 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, `func` at SS, placed, ideal clocks | 983.04 MHz; within 5% at placement (WNS >= -51 ps) | WNS +20.7 ps, 0 failing, hold +23.3 ps | r09 |
-| coder clock, `func` at SS, placed | 737.28 MHz | WNS +428.3 ps | r09 |
-| crossing and reset bounds | at most 1.0 ns | +63.2 ps slack | r09 |
+| core clock, `func` at SS, placed, ideal clocks | 983.04 MHz; within 5% at placement (WNS >= -51 ps) | WNS +19.2 ps, 0 failing, hold +17.8 ps | r10 |
+| coder clock, `func` at SS, placed | 737.28 MHz | WNS +433.0 ps | r10 |
+| crossing and reset bounds | at most 1.0 ns | +105.4 ps slack | r10 |
 | throughput `symbol_cycles` | at most 18 | 18 | bench `test=workload` |
-| instances | about 47,000 plus 11 macros | 63,576 at 48 entries (+35%), open | r01, r09, `scripts/check_cells.py` |
-| utilization over the L | 50% on the base netlist | 50.8% at H = 135 um | r09, `scripts/check_floorplan.py` |
+| instances | about 47,000 plus 11 macros | 63,720 at 48 entries (+36%), open | r01, r10, `scripts/check_cells.py` |
+| utilization over the L | 50% on the base netlist | 50.9% at H = 135 um | r10, `scripts/check_floorplan.py` |
 | SLVT share | at most 32% | 0% at placement (SLVT not yet used) | `scripts/check_cells.py` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | `signoff --only coverage` |

@@ -12,7 +12,11 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ","
 SIM_DIR := build/sim
 PERIOD_NS := 1.017253
 
-.PHONY: all cases sim test lint clean
+.PHONY: all cases sim test lint clean xcheck
+
+# Four-state reset simulation in Icarus
+xcheck:
+	./scripts/xcheck.sh build/xcheck
 
 CI_OUT := build/ci
 
@@ -47,6 +51,8 @@ test:
 	python3 model/rsm_model.py > $(CI_OUT)/model.log 2>&1 || (tail -20 $(CI_OUT)/model.log; exit 1)
 	python3 model/gen_cases.py > $(CI_OUT)/cases.log 2>&1 || (tail -20 $(CI_OUT)/cases.log; exit 1)
 	git diff --exit-code --stat -- tests/cases
+	@echo "four-state reset simulation"
+	./scripts/xcheck.sh build/xcheck
 	@echo "function checks: lock, design, bench, coverage, mutants"
 	@signoff run signoff/rsm.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1 & \
 	function_pid=$$!; \

@@ -238,14 +238,14 @@ module rsm_cmd_ingest (
                   blk_len[word_cell] <= word[13:12];
                   invalid[word_cell] <= word[9:0];
                 end
-                state <= word_last ? HEAD : SKIP;
+                state <= state_t'(word_last ? HEAD : SKIP);
               end
               TYPE_UE: begin
                 ue_first <= word;
-                state <= word_last ? HEAD : UE_SECOND;
+                state <= state_t'(word_last ? HEAD : UE_SECOND);
               end
               default: begin
-                state <= word_last ? HEAD : SKIP;
+                state <= state_t'(word_last ? HEAD : SKIP);
               end
             endcase
           end
@@ -259,7 +259,7 @@ module rsm_cmd_ingest (
 
         STEP_WAIT: begin
           if (step_done) begin
-            state <= packet_last ? HEAD : SKIP;
+            state <= state_t'(packet_last ? HEAD : SKIP);
           end
         end
 
@@ -271,12 +271,12 @@ module rsm_cmd_ingest (
 
         GRANT_ISSUE: begin
           grant_valid <= 1'b1;
-          state <= packet_last ? HEAD : SKIP;
+          state <= state_t'(packet_last ? HEAD : SKIP);
         end
 
         UE_SECOND: begin
           if (have_word) begin
-            state <= word_last ? HEAD : SKIP;
+            state <= state_t'(word_last ? HEAD : SKIP);
           end
         end
 

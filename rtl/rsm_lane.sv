@@ -217,13 +217,17 @@ module rsm_lane
   logic [2:0] data_count;
   logic [4:0] consumed;
 
+  logic [3:0] phase_crs;
+
+  assign phase_crs = crs_pattern[phase];
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic in_prb;
       logic crs_re;
       logic dmrs_re;
       in_prb = prbs[prb_index];
-      crs_re = crs_pattern[phase][k];
+      crs_re = phase_crs[k];
       dmrs_re = dmrs_symbol && k == int'(phase) + 1;
       data_re[k] = in_prb && !crs_re && !dmrs_re;
       if (!in_prb || crs_re) begin
@@ -283,11 +287,9 @@ module rsm_lane
   // mapper.
   logic [2:0][3:0] start_crs_pattern;
 
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      for (int k = 0; k < 4; k++) begin
-        start_crs_pattern[p][k] = start_crs && (p + k == int'(crs_shift) || p + k == int'(crs_shift) + 3);
-      end
+  for (genvar p = 0; p < 3; p++) begin : g_phase
+    for (genvar k = 0; k < 4; k++) begin : g_re
+      assign start_crs_pattern[p][k] = start_crs && (p + k == int'(crs_shift) || p + k == int'(crs_shift) + 3);
     end
   end
 

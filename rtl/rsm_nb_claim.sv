@@ -13,11 +13,9 @@ module rsm_nb_claim #(
   logic [ENTRIES-1:0] win_next;
 
   // decode requests per narrowband
-  always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        wants[n][e] = request[e] & (narrowband[e] == 4'(n));
-      end
+  for (genvar n = 0; n < 16; n++) begin : g_narrowband
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign wants[n][e] = request[e] & (narrowband[e] == 4'(n));
     end
   end
 

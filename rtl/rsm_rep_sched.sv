@@ -283,17 +283,9 @@ module rsm_rep_sched
   fields_t [GROUPS-1:0] group_fields;
   fields_t picked;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_fields[e].slot = entry_slot[e];
-      entry_fields[e].nb = entry_nb[e];
-      entry_fields[e].prb_start = entry_prb_start[e];
-      entry_fields[e].prb_num = entry_prb_num[e];
-      entry_fields[e].qam16 = entry_qam16[e];
-      entry_fields[e].first_sym = entry_first_sym[e];
-      entry_fields[e].start_sym = entry_start_sym[e];
-      entry_fields[e].rnti = entry_rnti[e];
-    end
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_fields
+    assign entry_fields[e] = {entry_slot[e], entry_nb[e], entry_prb_start[e], entry_prb_num[e], entry_qam16[e],
+      entry_first_sym[e], entry_start_sym[e], entry_rnti[e]};
   end
 
   always_ff @(posedge clk) begin

@@ -12,7 +12,33 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ","
 SIM_DIR := build/sim
 PERIOD_NS := 1.017253
 
-.PHONY: all cases sim test lint clean xcheck
+.PHONY: all cases sim test lint clean xcheck base_floorplan signoff power_sources
+
+# Base floorplan for the final revision: die, pins, macros and power grid
+base_floorplan: $(BUILD)/pdn.odb
+	cp $(BUILD)/pdn.odb $(BUILD)/base_floorplan.odb
+
+# Feed points of the IR analysis, generated from the placed DEF
+power_sources: $(BUILD)/placed.odb
+	python3 scripts/feed_points.py $(BUILD)/placed.def signoff/rsm_power.toml
+
+# Every stage from a clean checkout to GDS, then the sign-off command and the own checks
+SIGNOFF_OUT := build/signoff_full
+signoff:
+	$(MAKE) --no-print-directory finish BUILD=build/rsm CONTINUE_ON_SPREAD=1
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run signoff/rsm.toml -j 8 --out $(SIGNOFF_OUT)/rsm > $(SIGNOFF_OUT)/rsm.log 2>&1 || status=1; \
+	tail -40 $(SIGNOFF_OUT)/rsm.log; \
+	echo "own check: cell count and Vt share"; \
+	python3 scripts/check_cells.py build/rsm/final.v || status=1; \
+	echo "own check: floorplan"; \
+	python3 scripts/check_floorplan.py build/rsm/placed.def build/rsm/reports/floorplan.json || status=1; \
+	echo "own check: scan shift through every chain"; \
+	python3 scripts/scan_shift.py --map build/rsm/reports/scan_chains.txt --netlist build/rsm/final.v --work build/rsm/scan_shift || status=1; \
+	echo "own check: four-state reset simulation"; \
+	./scripts/xcheck.sh build/xcheck || status=1; \
+	exit $$status
 
 # Four-state reset simulation in Icarus
 xcheck:

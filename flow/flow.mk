@@ -60,3 +60,44 @@ $(BUILD)/placed.odb: $(BUILD)/scan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl
 
 $(BUILD)/reports/place_timing.rpt: $(BUILD)/placed.odb $(FUNC_SDC) flow/setup.tcl flow/place_timing.tcl
 	$(OPENROAD) -log $(BUILD)/logs/place_timing.log flow/place_timing.tcl
+
+# Clock tree settings
+CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+SRAM_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
+SRAM_CLOCK_OFFSET ?= 40
+SETUP_MARGIN ?= 40
+HOLD_MARGIN ?= 10
+PORT_SPREAD ?= 30
+CONTINUE_ON_SPREAD ?= 0
+
+# Routing settings
+ROUTE_ADJUST_M2 ?= 0.25
+ROUTE_ADJUST_UPPER ?= 0.25
+ROUTE_SETUP_LIMIT ?= 50
+
+FLOW_ENV += CLOCK_BUFFERS="$(CLOCK_BUFFERS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) PORT_SPREAD=$(PORT_SPREAD) CONTINUE_ON_SPREAD=$(CONTINUE_ON_SPREAD) ROUTE_ADJUST_M2=$(ROUTE_ADJUST_M2) \
+  ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT)
+
+.PHONY: cts route finish
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
+
+$(BUILD)/cts.odb: $(BUILD)/stitched.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl
+	$(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
+
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
+	$(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
+
+$(BUILD)/final.gds: $(BUILD)/route.odb flow/setup.tcl flow/finish.tcl
+	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/finish.tcl
+
+# Scan stitching
+.PHONY: stitch
+
+stitch: $(BUILD)/stitched.odb
+
+$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/setup.tcl flow/scan_stitch.tcl
+	$(OPENROAD) -log $(BUILD)/logs/stitch.log flow/scan_stitch.tcl

@@ -1,0 +1,342 @@
+# Clock tree synthesis
+source flow/setup.tcl
+set stage_start [clock seconds]
+
+# Read the SS and FF views
+# Both corners stay loaded, so that hold is repaired at FF while setup is repaired at SS. The design has no generated
+# clocks, so the corner mixing that a shared session brings to divided clocks does not arise. The FF view of the RVT
+# XOR and XNOR cells adds an unconditional arc beside the conditional ones that both views share (STA-1111), and the
+# macros have one view for both corners (STA-1140). Neither warning changes a delay.
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+set libdir $platform/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [glob $libdir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib*]
+    }
+  }
+  read_liberty -corner $corner $libdir/fakeram_256x64.lib
+  read_liberty -corner $corner $libdir/fakeram7_128x64.lib
+}
+
+read_db $build/stitched.odb
+read_sdc $::env(FUNC_SDC)
+set_parasitics
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Report WNS, TNS and failing endpoints of each path group, hold beside setup
+proc report_groups {file title} {
+  puts $file $title
+  puts $file ""
+  puts $file [format "%-22s %10s %12s %8s %10s %12s %8s" group "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} continue
+    set row [list $group]
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 1e30]
+      set worst ""
+      set total 0.0
+      set failing 0
+      foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      lappend row [expr {$worst eq "" ? "-" : [format %.1f $worst]}] [format %.1f $total] $failing
+    }
+    puts $file [format "%-22s %10s %12s %8s %10s %12s %8s" {*}$row]
+  }
+  puts $file ""
+}
+
+# Put new cells that stand inside the window fence into its group
+# The tree builder and the repairs join no group, so the legalizer would push every clock buffer of the window
+# entries out of the exclusive fence and stretch their leaf wires.
+proc join_fence {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "Added $joined new cells to the fence group"
+}
+
+# Return the clock arrival at a pin in ps, midway between early and late
+proc clock_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrival $clock $corner]]
+}
+
+# Take the SRAM clock pins off the tree
+set srams [get_cells -filter "ref_name =~ fakeram*" *]
+foreach sram $srams {
+  set pin [[sta::sta_to_db_inst $sram] findITerm clk]
+  if {[[$pin getNet] getName] ne "clk_core"} {
+    error "[get_full_name $sram] is clocked by [[$pin getNet] getName], not clk_core"
+  }
+  $pin disconnect
+}
+puts "Took [llength $srams] SRAM clock pins off the tree"
+
+# Build the trees
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's average of 51 ohm/um. SLVT
+# is released from here on for the repairs that need it.
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* DHL* DLL* ASYNC_DFF*}]
+repair_clock_inverters
+set clock_buffers $::env(CLOCK_BUFFERS)
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+join_fence
+detailed_placement
+estimate_parasitics -placement
+
+# Mark the tree as built and read the constraints again, so that port delays count from the mean register arrival
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Collect the ungated part of the core tree
+# Only nets ahead of every clock gate are taps, because an SRAM must see every edge.
+set buffer_cells {}
+foreach cell [get_cells -filter "ref_name =~ BUF*" *] {
+  dict set buffer_cells [sta::sta_to_db_inst $cell] $cell
+}
+set taps {}
+set frontier [list [$block findNet clk_core]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $buffer_cells $inst]} continue
+    set output [get_pins -of_objects [dict get $buffer_cells $inst] -filter "direction == output"]
+    set arrival [clock_arrival $output clk_core slow]
+    set next [[sta::sta_to_db_pin $output] getNet]
+    if {$arrival ne "" && $next ne "NULL"} {
+      lappend taps [list $next $arrival [lrange [[sta::sta_to_db_pin $output] getAvgXY] 1 2]]
+      lappend frontier $next
+    }
+  }
+}
+puts "Found [llength $taps] ungated nets in the clk_core tree"
+
+# Hang each SRAM on the register tree
+# A new LVT buffer drives each SRAM clock pin from the tap whose arrival at SS puts the pin the set offset ahead of
+# the earliest register that launches into the SRAM, so that the 50 ps macro hold is met by skew. The first pass
+# guesses the delay of the new buffer and its wire, and each later pass picks again with the delay last measured.
+set offset $::env(SRAM_CLOCK_OFFSET)
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set taps_taken {}
+foreach sram $srams {
+  set name [get_full_name $sram]
+  set sram_inst [sta::sta_to_db_inst $sram]
+
+  # Find the earliest launching register
+  set inputs [get_pins -of_objects $sram -filter "direction == input && lib_pin_name != clk"]
+  set earliest ""
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set arrival [clock_arrival $start clk_core slow]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "no clocked register launches into $name"
+  }
+
+  # Insert the buffer beside the pin
+  lassign [[$sram_inst findITerm clk] getAvgXY] found pin_x pin_y
+  set base [regsub -all {[^A-Za-z0-9_]+} $name _]
+  set buffer [odb::dbInst_create $block $sram_buffer ${base}_clk_buffer]
+  set sram_net [odb::dbNet_create $block ${base}_clk]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  [$sram_inst findITerm clk] connect $sram_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  dict set taps_taken $name [dict create pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"] \
+    buffer $buffer x $pin_x y $pin_y earliest $earliest target [expr {$earliest - $offset}] delay 30.0]
+}
+
+# Pick the taps three times
+foreach pass {1 2 3} {
+  dict for {name entry} $taps_taken {
+    set best ""
+    foreach tap $taps {
+      lassign $tap net arrival location
+      lassign $location x y
+      set distance [expr {(abs($x - [dict get $entry x]) + abs($y - [dict get $entry y])) / double($dbu)}]
+      # Count each um to the tap as 0.5 ps, so that a far tap needs a clearly better arrival
+      set score [expr {abs($arrival + [dict get $entry delay] - [dict get $entry target]) + 0.5 * $distance}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net $arrival $distance]
+      }
+    }
+    lassign $best score net arrival distance
+    set input [[dict get $entry buffer] findITerm A]
+    $input disconnect
+    $input connect $net
+    dict set taps_taken $name [dict merge $entry [dict create net $net arrival $arrival distance $distance]]
+  }
+  estimate_parasitics -placement
+  dict for {name entry} $taps_taken {
+    set delay [expr {[clock_arrival [dict get $entry pin] clk_core slow] - [dict get $entry arrival]}]
+    dict set taps_taken $name delay $delay
+  }
+}
+join_fence
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Record timing before repair
+set report [open $reports/cts.rpt w]
+report_groups $report "Timing after the clock tree, before repair, SS setup and FF hold, placement parasitics"
+
+# Repair setup, then hold, each with a margin
+# The setup margin covers the loss from placement to global-route parasitics, because repair at global route stops
+# with GRT-0229 in this release.
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+
+# Legalize
+join_fence
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report each path group
+report_groups $report "Timing after repair, SS setup and FF hold, placement parasitics"
+
+# Report the SRAM clock taps
+puts $report "SRAM clock taps at SS"
+puts $report ""
+puts $report [format "%-48s %-36s %8s %8s %8s %8s %8s" SRAM tap earliest target tap "clk pin" distance]
+dict for {name entry} $taps_taken {
+  puts $report [format "%-48s %-36s %8.1f %8.1f %8.1f %8.1f %8.1f" $name [[dict get $entry net] getName] \
+    [dict get $entry earliest] [dict get $entry target] [dict get $entry arrival] \
+    [clock_arrival [dict get $entry pin] clk_core slow] [dict get $entry distance]]
+}
+puts $report ""
+puts $report "Times in ps, distance in um."
+puts $report ""
+
+# Report latency and skew at the registers
+puts $report "Clock latency at the registers"
+puts $report ""
+puts $report [format "%-10s %-6s %9s %9s %9s %9s %9s" clock corner registers min mean max spread]
+foreach clock {clk_core clk_coder} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $report [format "%-10s %-6s %9d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $times] $low \
+      [sta::time_sta_ui [dict get $means $corner]] $high [expr {$high - $low}]]
+  }
+}
+puts $report ""
+
+# Report the slowest clock pin slew at SS, which bounds the typical one
+set slowest 0.0
+foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"] {
+  set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+}
+puts $report [format "Slowest register clock pin slew at SS: %.1f ps (limit at typical: 60 ps)" $slowest]
+puts $report ""
+
+# Check the port registers against the mean arrival
+set port_instances {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_instances [get_full_name [[$end pin] instance]] 1
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {
+  set start [[[$end path] start_path] pin]
+  if {![$start is_top_level_port]} {
+    dict set port_instances [get_full_name [$start instance]] 1
+  }
+}
+set failures {}
+puts $report "Port registers against the mean arrival"
+puts $report ""
+puts $report [format "%-10s %-6s %9s %9s %9s" clock corner registers earliest latest]
+foreach clock {clk_core clk_coder} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner {slow fast} {
+    set mean [sta::time_sta_ui [dict get $means $corner]]
+    set count 0
+    set earliest 0.0
+    set latest 0.0
+    dict for {pin corners} $pins {
+      if {![dict exists $port_instances [get_full_name [$pin instance]]]} continue
+      set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean}]
+      set earliest [expr {min($earliest, $offset)}]
+      set latest [expr {max($latest, $offset)}]
+      incr count
+      if {abs($offset) > $::env(PORT_SPREAD)} {
+        lappend failures [format "%s at %s is %.1f ps from the mean of %s" [get_full_name $pin] $corner $offset $clock]
+      }
+    }
+    puts $report [format "%-10s %-6s %9d %9.1f %9.1f" $clock $corner $count $earliest $latest]
+  }
+}
+puts $report ""
+puts $report "Offsets from the mean in ps, limit $::env(PORT_SPREAD) ps."
+puts $report ""
+puts $report [format "Runtime %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]
+puts $report ""
+close $report
+report_clock_skew -setup -digits 1 >> $reports/cts.rpt
+report_clock_skew -hold -digits 1 >> $reports/cts.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 >> $reports/cts.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $reports/cts.rpt
+report_design_area
+
+# Save the database, under another name when a check failed
+puts [read [open $reports/cts.rpt]]
+if {[llength $failures]} {
+  write_db $build/cts_failed.odb
+  foreach failure [lrange $failures 0 19] {
+    puts "FAIL $failure"
+  }
+  puts "[llength $failures] port registers lie outside the spread, database written as cts_failed.odb"
+  # Go on to routing only when asked, so that a whole sign-off run can list every miss.
+  if {!$::env(CONTINUE_ON_SPREAD)} {
+    exit 1
+  }
+}
+write_db $build/cts.odb
+puts "Clock tree checks passed"

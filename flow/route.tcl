@@ -1,0 +1,186 @@
+# Global and detailed routing
+source flow/setup.tcl
+set stage_start [clock seconds]
+set failures {}
+
+# Read the SS and FF views
+# Both corners stay loaded, so that hold is repaired at FF while setup is repaired at SS. The design has no generated
+# clocks, so the corner mixing that a shared session brings to divided clocks does not arise. The FF view of the RVT
+# XOR and XNOR cells adds an unconditional arc beside the conditional ones that both views share (STA-1111), and the
+# macros have one view for both corners (STA-1140). Neither warning changes a delay.
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+set libdir $platform/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [glob $libdir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib*]
+    }
+  }
+  read_liberty -corner $corner $libdir/fakeram_256x64.lib
+  read_liberty -corner $corner $libdir/fakeram7_128x64.lib
+}
+
+read_db $build/cts.odb
+set_parasitics
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* DHL* DLL* ASYNC_DFF*}]
+set block [ord::get_db_block]
+
+# Report WNS, TNS and failing endpoints of each path group, hold beside setup
+proc report_groups {file title} {
+  puts $file $title
+  puts $file ""
+  puts $file [format "%-22s %10s %12s %8s %10s %12s %8s" group "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
+  set worst_setup 0.0
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} continue
+    set row [list $group]
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 1e30]
+      set worst ""
+      set total 0.0
+      set failing 0
+      foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      if {$side eq "max" && $worst ne ""} {
+        set worst_setup [expr {min($worst_setup, $worst)}]
+      }
+      lappend row [expr {$worst eq "" ? "-" : [format %.1f $worst]}] [format %.1f $total] $failing
+    }
+    puts $file [format "%-22s %10s %12s %8s %10s %12s %8s" {*}$row]
+  }
+  puts $file ""
+  return $worst_setup
+}
+
+# Put new cells that stand inside the window fence into its group
+# The tree builder and the repairs join no group, so the legalizer would push every clock buffer of the window
+# entries out of the exclusive fence and stretch their leaf wires.
+proc join_fence {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "Added $joined new cells to the fence group"
+}
+
+# Set the global routing capacity
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3-M7 $::env(ROUTE_ADJUST_UPPER)
+
+# Route globally and stop on overflow
+set global_start [clock seconds]
+pin_access
+utl::teeStringBegin
+set routed [catch {global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose} message]
+set global_log [utl::teeStringEnd]
+set final_report [string range $global_log [string first "Final congestion report" $global_log] end]
+set overflow_lines [lsearch -all -inline -regexp [split $final_report "\n"] {^(Layer|Total|M\d)\s}]
+if {$routed} {
+  write_db $build/groute_failed.odb
+  error "global routing overflows ($message), see $reports/congestion.rpt"
+}
+
+# Time on global-route parasitics
+# Timing is not repaired here, because repair_timing on global-route parasitics stops with GRT-0229 (edge usage
+# wraps around) in this release. The clock tree stage repairs setup with a margin instead.
+estimate_parasitics -global_routing
+set report [open $reports/route.rpt w]
+puts $report "Global route usage"
+puts $report ""
+puts $report [join $overflow_lines "\n"]
+puts $report ""
+set worst_setup [report_groups $report "Timing after global route, SS setup and FF hold, global-route parasitics"]
+puts $report [format "Global route %.1f min" [expr {([clock seconds] - $global_start) / 60.0}]]
+puts $report ""
+flush $report
+write_db $build/groute.odb
+write_guides $build/route.guide
+
+# Stop when setup is far from met
+if {$worst_setup < -$::env(ROUTE_SETUP_LIMIT)} {
+  close $report
+  error [format "setup WNS %.1f ps at global route is beyond the %s ps allowed for detailed routing" $worst_setup \
+    $::env(ROUTE_SETUP_LIMIT)]
+}
+
+# Route in detail
+set detail_start [clock seconds]
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log -verbose 1
+
+# Check antennas
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so there is nothing to repair.
+utl::teeStringBegin
+check_antennas -report_file $reports/antenna.rpt
+set antenna_log [utl::teeStringEnd]
+
+# Count the router's markers
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $reports/route_drc.rpt]]]]
+}
+puts $report "Detailed route"
+puts $report ""
+puts $report "DRC markers: $markers"
+puts $report "Antenna check: [string trim [lindex [lsearch -all -inline [split $antenna_log "\n"] *ANT*] end]]"
+puts $report [format "Detailed route %.1f min" [expr {([clock seconds] - $detail_start) / 60.0}]]
+puts $report ""
+if {$markers} {
+  lappend failures "$markers DRC markers after detailed routing"
+}
+if {![design_is_routed]} {
+  lappend failures "unrouted nets remain"
+}
+
+# Save before extraction, which drops the router's patches, under another name when a check failed
+write_db $build/[expr {[llength $failures] ? "route_failed" : "route"}].odb
+
+# Extract and time each corner
+define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route.spef
+report_groups $report "Timing after detailed route, SS setup and FF hold, extracted parasitics"
+puts $report [format "Runtime %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]
+close $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 >> $reports/route.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $reports/route.rpt
+report_clock_skew -setup -digits 1 >> $reports/route.rpt
+report_clock_skew -hold -digits 1 >> $reports/route.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $reports/route.rpt
+
+# Stop on any failure
+puts [read [open $reports/route.rpt]]
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  exit 1
+}
+puts "Routing checks passed"

@@ -226,3 +226,31 @@ Run                                  Covers
 The RTL carries assertions on the start-to-first-beat latency of the mapper
 (at most 11 cycles to the output stage, 12 at ``re_data``) and on the
 registered lowest free entry of the scheduler.
+
+Scan
+----
+
+Every functional flop is an ASAP7 scan flop (``SDFHx1`` or ``SDFHx2``,
+swapped in after synthesis), except the four flops of the two reset
+synchronizers. After placement the flops are stitched by location into 16
+chains: 15 on ``clk_core``, balanced to within one flop, and one on
+``clk_coder``, which holds the FIFO's write side and storage. Chains never
+mix clocks, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. Within each tile of about 256 flops, flops on
+one leaf clock net stay together, which cut the hold repair of the clock
+tree stage by more than half. ``SDFH`` has only an inverting output, so each
+stage inverts, and the chain map records it. ``scripts/scan_shift.py``
+shifts patterns through every chain of the final netlist in Icarus and
+checks what comes out.
+
+Clock trees
+-----------
+
+Both trees are built with M5 wire parasitics and LVT buffers (``BUFx4`` to
+``BUFx12``), with the clock gates of the window entries, lanes and bank
+interfaces as sinks of the register tree. The SRAM clock pins are taken off
+before the tree is built and hung on the register tree afterwards, 40 ps
+ahead of the earliest register that they feed, so that the macros' 50 ps
+input hold is met by skew and a few buffers. After the tree the SDC is read
+again, since its port budgets count from the mean clock arrival, and setup
+is repaired at SS and hold at FF.

@@ -27,7 +27,13 @@ $block setDieArea $outline
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
+# Lift the case analysis on the test controls for repair, so that scan_en and scan_mode, which reach every scan
+# flop and clock gate, get buffer trees. Repair skips nets that it takes as constant.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
 # Connect the supplies of the new buffers
 global_connect

@@ -10,9 +10,9 @@ Outline and pins
 ----------------
 
 The outline is an L: a rectangle of W by H with W = 2H, less its north-east
-quadrant, which is left for the cell timing unit. The figures of the current
-outline are in the plan (doc/plan.rst, Floorplan). Signal pins lie on M4 and
-M5 on two edges only.
+quadrant, which is left for the cell timing unit. The outline is 270 um by
+135 um (doc/plan.rst, Floorplan). Signal pins lie on two edges only: on M4
+on the west edge and on M5 on the south edge, at a 0.5 um pitch.
 
 =============================================  =========  ==============================
 Pins                                           Edge       Position

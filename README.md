@@ -42,10 +42,17 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lock, design and bench checks with mutants, the flow through global placement, the early sign-off on the placed database and the floorplan check |
+| `make test` | the CI set: model self-check and case regeneration, the four-state reset simulation, lock, design, bench, coverage and mutant checks, the flow to placed timing, the early sign-off on the placed database and the floorplan check |
 | `make sim` | builds the testbench with Verilator and runs every run of `design.json` |
 | `make cases` | runs the reference model's self-check and regenerates `tests/cases/` |
+| `make xcheck` | the four-state reset simulation in Icarus |
 | `make place_timing` | synthesis, floorplan, power grid, scan swap and placement, with placed timing at SS |
+| `make finish` | goes on with scan stitching, clock trees, routing, fill, the final netlist and GDS |
+| `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
+| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the own checks; it takes hours |
+
+The build folder is `build/`; make it a link to a cache folder if you want
+builds to outlive a checkout.
 
 Documents are in `doc/`: the plan (`plan.rst`), the interface
 (`interface.rst`), the integration notes (`integration.rst`) and the review

@@ -20,6 +20,9 @@ r07    413c12c     detailed placement  -29.0     -253         24       23.2   \-
 r08    bfb61b3     detailed placement  -88.9     -150         2        23.3   \-        \-   9,570     picked-entry fields span the fence
 r09    2aef740     detailed placement  +20.7     0            0        23.3   \-        \-   9,698     met at placement
 r10    6dbc323     detailed placement  +19.2     0            0        17.8   \-        \-   9,710     raw resets off internal registers
+r11    df4208e     placement           +17.7     0            0        23.3   \-        \-   9,800     scan enable buffered
+r11    df4208e     clock trees         +17.5     0            0        9.7    \-        \-   10,538    hold at FF; port spread 34.6 ps
+r11    df4208e     global route        -6.6      -103         28       -6.7   0         \-   10,538    detailed routing started
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -27,4 +30,5 @@ tree while the change was being written, and the commit took that change.
 r04 to r06 also held the mapper rework of 413c12c in progress.
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
-r05_placement_closure.rst.
+r05_placement_closure.rst, r11_clock_tree_and_route.rst. From r11 on,
+hold is at FF after the clock trees.

@@ -3,24 +3,7 @@ source flow/setup.tcl
 set stage_start [clock seconds]
 
 # Read the SS and FF views
-# Both corners stay loaded, so that hold is repaired at FF while setup is repaired at SS. The design has no generated
-# clocks, so the corner mixing that a shared session brings to divided clocks does not arise. The FF view of the RVT
-# XOR and XNOR cells adds an unconditional arc beside the conditional ones that both views share (STA-1111), and the
-# macros have one view for both corners (STA-1140). Neither warning changes a delay.
-suppress_message STA 1212
-suppress_message STA 1111
-suppress_message STA 1140
-set libdir $platform/lib/NLDM
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {L R SL} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty -corner $corner [glob $libdir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib*]
-    }
-  }
-  read_liberty -corner $corner $libdir/fakeram_256x64.lib
-  read_liberty -corner $corner $libdir/fakeram7_128x64.lib
-}
+read_two_corners
 
 read_db $build/stitched.odb
 read_sdc $::env(FUNC_SDC)
@@ -28,58 +11,7 @@ set_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Report WNS, TNS and failing endpoints of each path group, hold beside setup
-proc report_groups {file title} {
-  puts $file $title
-  puts $file ""
-  puts $file [format "%-22s %10s %12s %8s %10s %12s %8s" group "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
-  foreach group [sta::path_group_names] {
-    if {$group eq "unconstrained"} continue
-    set row [list $group]
-    foreach side {max min} {
-      set ends [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max 1e30]
-      set worst ""
-      set total 0.0
-      set failing 0
-      foreach end $ends {
-        set slack [sta::time_sta_ui [$end slack]]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-        if {$slack < 0} {
-          set total [expr {$total + $slack}]
-          incr failing
-        }
-      }
-      lappend row [expr {$worst eq "" ? "-" : [format %.1f $worst]}] [format %.1f $total] $failing
-    }
-    puts $file [format "%-22s %10s %12s %8s %10s %12s %8s" {*}$row]
-  }
-  puts $file ""
-}
 
-# Put new cells that stand inside the window fence into its group
-# The tree builder and the repairs join no group, so the legalizer would push every clock buffer of the window
-# entries out of the exclusive fence and stretch their leaf wires.
-proc join_fence {} {
-  set block [ord::get_db_block]
-  set joined 0
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-        lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-          incr joined
-        }
-      }
-    }
-  }
-  puts "Added $joined new cells to the fence group"
-}
 
 # Return the clock arrival at a pin in ps, midway between early and late
 proc clock_arrival {pin clock corner} {
@@ -339,4 +271,6 @@ if {[llength $failures]} {
   }
 }
 write_db $build/cts.odb
-puts "Clock tree checks passed"
+if {![llength $failures]} {
+  puts "Clock tree checks passed"
+}

@@ -21,33 +21,7 @@ estimate_parasitics -placement
 
 # Report each path group, hold beside setup
 set report [open $reports/place_timing.rpt w]
-puts $report "Placed timing at SS, ideal clocks, placement parasitics"
-puts $report ""
-puts $report [format "%-22s %10s %12s %8s %10s %12s %8s" group "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
-foreach group [sta::path_group_names] {
-  if {$group eq "unconstrained"} continue
-  set row [list $group]
-  foreach side {max min} {
-    set ends [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1000000 -endpoint_path_count 1 \
-      -slack_max 1e30]
-    set worst ""
-    set total 0.0
-    set failing 0
-    foreach end $ends {
-      set slack [sta::time_sta_ui [$end slack]]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr failing
-      }
-    }
-    lappend row [expr {$worst eq "" ? "-" : [format %.1f $worst]}] [format %.1f $total] $failing
-  }
-  puts $report [format "%-22s %10s %12s %8s %10s %12s %8s" {*}$row]
-}
-puts $report ""
+report_groups $report "Placed timing at SS, ideal clocks, placement parasitics"
 puts $report "Times in ps."
 
 # List unconstrained endpoints

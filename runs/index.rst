@@ -23,6 +23,7 @@ r10    6dbc323     detailed placement  +19.2     0            0        17.8   \-
 r11    df4208e     placement           +17.7     0            0        23.3   \-        \-   9,800     scan enable buffered
 r11    df4208e     clock trees         +17.5     0            0        9.7    \-        \-   10,538    hold at FF; port spread 34.6 ps
 r11    df4208e     global route        -6.6      -103         28       -6.7   0         \-   10,538    detailed routing started
+CI     3ddb16d     detailed placement  +20.8     0            0        23.2   \-        \-   \-        clean clone, as CI runs it
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -32,3 +33,8 @@ r04 to r06 also held the mapper rework of 413c12c in progress.
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r05_placement_closure.rst, r11_clock_tree_and_route.rst. From r11 on,
 hold is at FF after the clock trees.
+
+The same RTL and flow placed at +17.7 ps in the working build folder (r11)
+and at +18.2 ps and +20.8 ps in two clean clones (df4208e, 3ddb16d, whose
+changes after df4208e touch no stage up to placement), all at four threads.
+The cause of the difference was not found.

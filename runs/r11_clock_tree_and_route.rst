@@ -71,5 +71,18 @@ Setup lost 24 ps and hold 16 ps from the tree stage to global route; both
 are within the 50 ps gate that the route stage sets for detailed routing,
 which was started from this database.
 
-Not done in this run: detailed routing results, fill, GDS, extraction and
-the whole sign-off run.
+Detailed routing
+----------------
+
+The first pass of the detailed router ended after 41 minutes (four threads,
+22.8 GB peak) with 27,027 violations, which is usual for a first pass at
+this size; the second pass was running when the session stopped, so its
+result is lost and the stage must be run again.
+
+::
+
+  [INFO DRT-0199]   Number of violations = 27027.
+  [INFO DRT-0267] cpu time = 02:42:43, elapsed time = 00:41:19, memory = 21895.27 (MB), peak = 22839.98 (MB)
+
+Not done in this run: the end of detailed routing, fill, GDS, extraction
+and the whole sign-off run.

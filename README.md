@@ -13,11 +13,11 @@ SRAM macros in an L-shaped outline.
 ## Targets
 
 Figures are from the runs in `runs/` (table in `runs/index.rst`) and from
-commit 6dbc323 unless a row says otherwise.
+commit 3ddb16d unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, `func` at SS, placed, ideal clocks | 983.04 MHz; within 5% at placement (WNS >= -51 ps) | WNS +19.2 ps, 0 failing, hold +17.8 ps | r10 |
+| core clock, `func` at SS, placed, ideal clocks | 983.04 MHz; within 5% at placement (WNS >= -51 ps) | WNS +20.8 ps, 0 failing, hold +23.2 ps | CI build of 3ddb16d |
 | coder clock, `func` at SS, placed | 737.28 MHz | WNS +433.0 ps | r10 |
 | crossing and reset bounds | at most 1.0 ns | +105.4 ps slack | r10 |
 | throughput `symbol_cycles` | at most 18 | 18 | bench `test=workload` |
@@ -26,10 +26,15 @@ commit 6dbc323 unless a row says otherwise.
 | SLVT share | at most 32% | 0% at placement (SLVT not yet used) | `scripts/check_cells.py` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | `signoff --only coverage` |
-| hold at FF, routed timing, IR drop, DRC, LVS | see the specification | not run yet | |
+| after the clock trees, SS setup and FF hold | met | +17.5 ps setup, +9.7 ps hold | r11 |
+| port registers around the mean clock arrival | within 30 ps | 14 registers at 30.4 to 34.6 ps (FF), open | r11 |
+| global route | no overflow | no overflow; -6.6 ps setup, -6.7 ps hold | r11 |
+| routed timing, IR drop, DRC, LVS | see the specification | not run yet: detailed routing not finished | |
 
-The design is not signed off: no routed database exists yet, so no whole
-`signoff run` has been made. Open items are listed in `signoff/pending`.
+The design is not signed off: detailed routing of r11 had not finished, so
+no routed database exists and no whole `signoff run` has been made. On the
+stitched netlist, `signoff run --only size,structure,crossings,gatesim`
+passed. Open items are listed in `signoff/pending`.
 
 ## Tools
 

@@ -83,3 +83,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 18
+
+[[goal]]
+figure = "bench_first_re_cycles"
+max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 36450

@@ -10,6 +10,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 RTL_INC ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null),rtl)
 FUNC_SDC ?= constraints/rsm_func.sdc
 SHIFT_SDC ?= constraints/rsm_shift.sdc
+# Repair stages read the flow constraints, which leave the test controls free so that shift paths are repaired too
+FLOW_SDC ?= constraints/rsm_flow.sdc
 
 # Floorplan settings
 CORE_MARGIN ?= 1.08
@@ -23,14 +25,19 @@ WINDOW_PATTERN ?= u_sched.*u_entry*
 FENCE_DENSITY ?= 0.6
 UTILIZATION ?= 0.5
 ROUTING_LAYERS ?= M2-M7
+# Core clock pin on the south edge, in um from the west edge
+CLOCK_PIN_X ?= 100
 
 # Placement settings
 PLACE_DENSITY ?= 0.6
+# Side of the square regions that each get one scan enable buffer after stitching, in um
+SCAN_ENABLE_TILE ?= 40
 
 FLOW_ENV = BUILD=$(BUILD) H=$(H) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" \
-  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) PIN_CHANNEL=$(PIN_CHANNEL) PIN_PITCH=$(PIN_PITCH) \
+  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) FLOW_SDC=$(FLOW_SDC) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) PIN_CHANNEL=$(PIN_CHANNEL) PIN_PITCH=$(PIN_PITCH) \
   BUS_CHANNEL=$(BUS_CHANNEL) HUB_COLUMN=$(HUB_COLUMN) INGEST_STRIP=$(INGEST_STRIP) WINDOW_PATTERN="$(WINDOW_PATTERN)" \
-  FENCE_DENSITY=$(FENCE_DENSITY) UTILIZATION=$(UTILIZATION) PLACE_DENSITY=$(PLACE_DENSITY) ROUTING_LAYERS=$(ROUTING_LAYERS)
+  FENCE_DENSITY=$(FENCE_DENSITY) UTILIZATION=$(UTILIZATION) PLACE_DENSITY=$(PLACE_DENSITY) ROUTING_LAYERS=$(ROUTING_LAYERS) CLOCK_PIN_X=$(CLOCK_PIN_X) \
+  SCAN_ENABLE_TILE=$(SCAN_ENABLE_TILE)
 # Threads: four for every stage but detailed routing, which takes most of the run time
 THREADS ?= 4
 ROUTE_THREADS ?= 8
@@ -46,23 +53,55 @@ scan: $(BUILD)/scan.odb
 place: $(BUILD)/placed.odb
 place_timing: $(BUILD)/reports/place_timing.rpt
 
-$(BUILD)/synth.v: $(RTL_FILES) $(FUNC_SDC) flow/synth.tcl
+# Content stamps
+# Each stage depends on a stamp of its inputs' content and settings, which is rewritten only when they change, so a
+# stage is redone when an input's content changes and not when only its date does (a fresh checkout, a copied folder).
+STAMP = python3 scripts/stamp.py
+STAMPS = $(BUILD)/stamps
+SDC_FILES = $(FUNC_SDC) $(FLOW_SDC) /opt/signoff/sdc.tcl
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) flow/synth.tcl -- TOP=$(TOP) RTL_INC="$(RTL_INC)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/logs
 	$(FLOW_ENV) yosys -c flow/synth.tcl -q -l $(BUILD)/logs/synth.log
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(BUILD)/synth.v $(BUILD)/reset_sync.txt flow/setup.tcl flow/floorplan.tcl -- THREADS=$(THREADS) H=$(H) \
+	  CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) PIN_CHANNEL=$(PIN_CHANNEL) PIN_PITCH=$(PIN_PITCH) \
+	  BUS_CHANNEL=$(BUS_CHANNEL) HUB_COLUMN=$(HUB_COLUMN) INGEST_STRIP=$(INGEST_STRIP) WINDOW_PATTERN="$(WINDOW_PATTERN)" \
+	  FENCE_DENSITY=$(FENCE_DENSITY) UTILIZATION=$(UTILIZATION) ROUTING_LAYERS=$(ROUTING_LAYERS) CLOCK_PIN_X=$(CLOCK_PIN_X)
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/setup.tcl flow/pdn.tcl
+$(STAMPS)/pdn: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/floorplan.odb flow/setup.tcl flow/pdn.tcl -- THREADS=$(THREADS)
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
 
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/setup.tcl flow/scan.tcl
+$(STAMPS)/scan: $(BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $(BUILD)/pdn.odb flow/setup.tcl flow/scan.tcl -- THREADS=$(THREADS)
+
+$(BUILD)/scan.odb: $(STAMPS)/scan
 	$(OPENROAD) -log $(BUILD)/logs/scan.log flow/scan.tcl
 
-$(BUILD)/placed.odb: $(BUILD)/scan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl
+$(STAMPS)/place: $(BUILD)/scan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/scan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl -- THREADS=$(THREADS) \
+	  PLACE_DENSITY=$(PLACE_DENSITY) ROUTING_LAYERS=$(ROUTING_LAYERS)
+
+$(BUILD)/placed.odb: $(STAMPS)/place
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 
-$(BUILD)/reports/place_timing.rpt: $(BUILD)/placed.odb $(FUNC_SDC) flow/setup.tcl flow/place_timing.tcl
+$(STAMPS)/place_timing: $(BUILD)/placed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/placed.odb $(SDC_FILES) flow/setup.tcl flow/place_timing.tcl flow/layout_image.py -- \
+	  THREADS=$(THREADS)
+
+$(BUILD)/reports/place_timing.rpt: $(STAMPS)/place_timing
 	$(OPENROAD) -log $(BUILD)/logs/place_timing.log flow/place_timing.tcl
 
 # Clock tree settings
@@ -70,7 +109,7 @@ CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 SRAM_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
 SRAM_CLOCK_OFFSET ?= 40
 SETUP_MARGIN ?= 40
-HOLD_MARGIN ?= 10
+HOLD_MARGIN ?= 25
 PORT_SPREAD ?= 30
 PORT_TARGET ?= 15
 CONTINUE_ON_SPREAD ?= 0
@@ -79,17 +118,20 @@ CONTINUE_ON_SPREAD ?= 0
 ROUTE_ADJUST_M2 ?= 0.25
 ROUTE_ADJUST_UPPER ?= 0.25
 ROUTE_SETUP_LIMIT ?= 50
+ROUTE_SETUP_MARGIN ?= 15
+ROUTE_HOLD_MARGIN ?= 10
+# With ROUTE_GLOBAL_ONLY=1 the route stage stops after global routing and its repair, with groute.odb written
+ROUTE_GLOBAL_ONLY ?= 0
 
-# ECO settings, in ps: with ECO=1 the routed design is mended when it misses these margins. Off by default,
-# since the ECO's detailed routing stopped with DRT-1231 in r13.
-ECO ?= 0
+# ECO settings, in ps: the routed design is mended where it misses these margins, unless ECO=0
+ECO ?= 1
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 
 FLOW_ENV += CLOCK_BUFFERS="$(CLOCK_BUFFERS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) PORT_SPREAD=$(PORT_SPREAD) PORT_TARGET=$(PORT_TARGET) CONTINUE_ON_SPREAD=$(CONTINUE_ON_SPREAD) ROUTE_ADJUST_M2=$(ROUTE_ADJUST_M2) \
-  ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
+  ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_GLOBAL_ONLY=$(ROUTE_GLOBAL_ONLY) ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
 
 .PHONY: cts route eco finish
 
@@ -98,25 +140,47 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 
-$(BUILD)/cts.odb: $(BUILD)/stitched.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl
+$(STAMPS)/stitch: $(BUILD)/placed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/placed.odb $(SDC_FILES) flow/setup.tcl flow/scan_stitch.tcl -- THREADS=$(THREADS) \
+	  SCAN_ENABLE_TILE=$(SCAN_ENABLE_TILE)
+
+$(BUILD)/stitched.odb: $(STAMPS)/stitch
+	$(OPENROAD) -log $(BUILD)/logs/stitch.log flow/scan_stitch.tcl
+
+$(STAMPS)/cts: $(BUILD)/stitched.odb FORCE
+	@$(STAMP) $@ $(BUILD)/stitched.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl -- THREADS=$(THREADS) \
+	  CLOCK_BUFFERS="$(CLOCK_BUFFERS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
+	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) PORT_SPREAD=$(PORT_SPREAD) PORT_TARGET=$(PORT_TARGET) \
+	  CONTINUE_ON_SPREAD=$(CONTINUE_ON_SPREAD)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
 	$(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
+$(STAMPS)/route: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl -- ROUTE_THREADS=$(ROUTE_THREADS) \
+	  ROUTE_ADJUST_M2=$(ROUTE_ADJUST_M2) ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) \
+	  ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)
+
+$(BUILD)/route.odb: $(STAMPS)/route
 	$(OPENROAD_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(FUNC_SDC) flow/setup.tcl flow/eco.tcl
+$(STAMPS)/eco: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/setup.tcl flow/eco.tcl -- \
+	  ROUTE_THREADS=$(ROUTE_THREADS) ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ROUTE_ADJUST_M2=$(ROUTE_ADJUST_M2) ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco
 	$(OPENROAD_ROUTE) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
-$(BUILD)/final.gds: $(BUILD)/eco.odb flow/setup.tcl flow/finish.tcl
+$(STAMPS)/finish: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/setup.tcl flow/finish.tcl flow/layout_image.py -- THREADS=$(THREADS)
+
+$(BUILD)/final.gds: $(STAMPS)/finish
 	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/finish.tcl
 
-# Scan stitching
 .PHONY: stitch
 
 stitch: $(BUILD)/stitched.odb
-
-$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/setup.tcl flow/scan_stitch.tcl
-	$(OPENROAD) -log $(BUILD)/logs/stitch.log flow/scan_stitch.tcl
 
 # Clock insertion delay, skew, port registers and clock-pin slew on the routed database
 CLOCK_DB ?= $(BUILD)/final.odb

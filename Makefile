@@ -28,10 +28,11 @@ signoff:
 	$(MAKE) --no-print-directory finish BUILD=build/rsm CONTINUE_ON_SPREAD=1
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/rsm.toml -j 8 --out $(SIGNOFF_OUT)/rsm > $(SIGNOFF_OUT)/rsm.log 2>&1 || status=1; \
+	signoff run signoff/rsm.toml -j 8 --record --out $(SIGNOFF_OUT)/rsm > $(SIGNOFF_OUT)/rsm.log 2>&1 || status=1; \
 	tail -40 $(SIGNOFF_OUT)/rsm.log; \
-	echo "own check: cell count and Vt share"; \
-	python3 scripts/check_cells.py build/rsm/final.v || status=1; \
+	echo "own check: cell count against the plan, then Vt share on the final netlist"; \
+	python3 scripts/check_cells.py build/rsm/synth.v || status=1; \
+	python3 scripts/check_cells.py build/rsm/final.v --no-size || status=1; \
 	echo "own check: floorplan"; \
 	python3 scripts/check_floorplan.py build/rsm/placed.def build/rsm/reports/floorplan.json || status=1; \
 	echo "own check: scan shift through every chain"; \

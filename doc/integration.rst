@@ -17,11 +17,12 @@ on the west edge and on M5 on the south edge, at a 0.5 um pitch.
 =============================================  =========  ==============================
 Pins                                           Edge       Position
 =============================================  =========  ==============================
-``cmd_*``, ``clk_core``, ``rst_core_n``        west       upper half
+``cmd_*``, ``rst_core_n``                      west       upper half
 ``scan_en``, ``scan_mode``, ``scan_in[15:0]``  west       middle
 ``cw_*``, ``clk_coder``, ``rst_coder_n``       west       lower half
 ``re_*``                                       south      under the output stage, east
 ``scan_out[15:0]``                             south      west of the RE pins
+``clk_core``                                   south      x = 100 um
 =============================================  =========  ==============================
 
 The north edge, the east edge and both notch edges carry no pins. Signal

@@ -159,10 +159,11 @@ along the south edge, east of the fence, over the RE pins.
 =============================================  =========  ====================
 Pins                                           Edge       Position
 =============================================  =========  ====================
-``cmd_*``, ``clk_core``, ``rst_core_n``        west       upper half
+``cmd_*``, ``rst_core_n``                      west       upper half
 ``scan_en``, ``scan_mode``, ``scan_in[*]``     west       middle
 ``cw_*``, ``clk_coder``, ``rst_coder_n``       west       lower half
 ``re_*``                                       south      east of the elbow
+``clk_core``                                   south      x = 100 um
 ``scan_out[*]``                                south      west of the RE pins
 =============================================  =========  ====================
 
@@ -179,11 +180,27 @@ Size
 
 An instance is a standard cell of the synthesized netlist: flops, clock
 gates, logic, buffers and inverters. Macros, tap and filler cells are not
-counted. The first synthesis gave 68,156 instances at the planned 64 window
-entries and 61,511 at 48 (record r01 in ``runs/``), so ``WINDOW_ENTRIES`` is
-48, the allowed value nearest the planned 47,000. The design stays about a
-third above the planned count, and ``scripts/check_cells.py`` reports the
-difference.
+counted. The specification's figure of about 47,000 instances was an
+estimate. The first synthesis gave 68,156 instances at 64 window entries and
+61,511 at 48 (record r01 in ``runs/``), so ``WINDOW_ENTRIES`` is 48, the
+smallest value that the interface allows. At the frozen RTL the base
+revision synthesizes to 63,252 cells (r13). The excess over the estimate sits
+in the codeword store and the four lanes, whose bank interfaces, bit buffers
+and scramblers r01 lists, and it cannot be removed without dropping function.
+
+=============================  ==================  ==================
+Size                           Base revision       Final revision
+=============================  ==================  ==================
+specification's estimate       about 47,000        about 51,000
+planned synthesized cells      63,300              about 67,300
+measured                       63,252 (r13)        not yet built
+=============================  ==================  ==================
+
+``scripts/check_cells.py`` holds the synthesized netlist to the planned
+count within 10%, and reports the count of the final netlist, with the clock
+trees and repair buffers, without judging it. The locked cell limit is a
+ceiling for the sign-off size check, set at twice the estimate so that
+synthesis settings alone cannot fail it. It does not restate the count.
 
 Verification
 ------------
@@ -246,14 +263,23 @@ checks what comes out.
 Clock trees
 -----------
 
+``clk_core`` enters on the south edge at x = 100 um, below the centroid of
+its sinks at about (99, 45) um. The farthest sink then lies 213 um away,
+against 365 um from the west-edge pin that r13 used, where insertion reached
+451 ps at SS against the 300 ps of the timing budget. ``clk_coder`` enters
+on the west edge in the middle of the codeword band, next to the FIFO's
+write side.
+
 Both trees are built with M5 wire parasitics and LVT buffers (``BUFx4`` to
 ``BUFx12``), with the clock gates of the window entries, lanes and bank
 interfaces as sinks of the register tree. The SRAM clock pins are taken off
-before the tree is built and hung on the register tree afterwards, 40 ps
-ahead of the earliest register that they feed, so that the macros' 50 ps
-input hold is met by skew and a few buffers. After the tree the SDC is read
-again, since its port budgets count from the mean clock arrival, and setup
-is repaired at SS and hold at FF.
+before the tree is built and hung on the register tree afterwards, first 40
+ps ahead of the earliest register that they feed. Each SRAM clock is then
+moved by half the difference between the worst hold slack of the paths into
+the macro and that of its read data into the bank registers, over FF and SS
+with the macro's 10% derate, so that both sides keep the same margin. After
+the tree the SDC is read again, since its port budgets count from the mean
+clock arrival.
 
 The tree builder balances gated branches against free ones only coarsely,
 and the far end of the die comes late: on a fresh placement the registers
@@ -270,16 +296,62 @@ same on the routed database at SS, FF and TT, reports insertion delay and
 skew for each clock and corner, and holds the register clock-pin slew at TT
 to 60 ps.
 
+The skew that the timing budget allows between a launching and a capturing
+register is the 35 ps of skew and flop setup less about 15 ps of setup, so
+20 ps. Registers that talk to each other sit under one branch, so the spread
+over the whole tree can be larger. It is held to a third of the insertion
+delay, 100 ps at SS, because the port registers must stay within 30 ps of
+the mean and the SRAM clocks are placed by tap. Every record gives the
+insertion delay and the spread at each corner.
+
+Repair margins
+--------------
+
+The flow repairs in both modes at once: its constraints are the functional
+ones with ``scan_en`` and ``scan_mode`` left free, so that the shift paths
+through the scan multiplexers and the reset bypass get hold repair as well,
+and with the resets' hold timed, because in shift mode they reach the
+synchronizers like data. Setup is not timed from the test controls, which
+change only at the shift mode's 100 MHz. Sign-off holds each mode by case
+analysis.
+
+==========================  ==========  ==========  ==========================================
+Stage                       Setup       Hold        Covers
+==========================  ==========  ==========  ==========================================
+clock trees                 40 ps       25 ps       setup lost from placement to global-route
+                                                    wires (r13: +19.2 to -40.3 ps); hold lost
+                                                    to routed clock wires (r13: +9.9 to -18.0 ps)
+global route                15 ps       10 ps       change from global-route to extracted
+                                                    parasitics (r13: setup +9 ps, hold -1 ps)
+routed ECO                  5 ps        5 ps        last few endpoints
+==========================  ==========  ==========  ==========================================
+
+After stitching, the scan enable is rebuilt as one buffer for each 40 um
+square of its loads, and ``repair_design`` buffers the trunk to those
+buffers and the long chain hops, because after routing the tree built at
+placement left scan enable pins at 428 ps of slew and chain hops at 474 ps,
+against the 320 ps limit (r13). Slew is repaired again at global route.
+
 Routing and ECO
 ---------------
 
 Signals route on M2 to M7 and clocks on M4 to M7, with the global router's
-capacity cut by a quarter on every layer. Detailed routing starts only with
-no overflow and setup within 50 ps at global route. An ECO stage then
-extracts the routed wires, times SS setup and FF hold on them, and repairs
-what misses by 5 ps: unchanged cells stay locked, only new and resized cells
-move, and only the nets whose pins changed are routed again. Fill and the GDS
-start from its database.
+capacity cut by a quarter on every layer. After global routing, slew and
+then timing are repaired on global-route parasitics, each followed by
+legalization inside an incremental global route. Detailed routing starts
+only with no overflow and setup within 50 ps.
+
+The ECO stage times SS setup and FF and SS hold on the route stage's
+extraction, and mends what misses by 5 ps with edits that the routing
+survives: faster threshold flavours of the same footprint on failing setup
+paths, a buffer ahead of the loads of each net with too slow an edge, and a
+buffer ahead of each failing hold endpoint. Unchanged cells stay locked and
+only new cells move. The nets whose pins changed are routed again, and so
+are the nets of every cell within 1.5 um of a new or swapped cell, because
+an old wire next to a new cell can leave a pin without an access point
+(DRT-1231 in r13). Where the router still stops on such a pin, the nets of
+its cell are routed afresh and the route is run again, up to four times.
+Fill and the GDS start from the ECO's database.
 
 RTL freeze
 ----------

@@ -6,7 +6,7 @@ set stage_start [clock seconds]
 read_two_corners
 
 read_db $build/stitched.odb
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -50,7 +50,8 @@ estimate_parasitics -placement
 
 # Mark the tree as built and read the constraints again, so that port delays count from the mean register arrival
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
+define_groups
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
@@ -297,6 +298,61 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
+# Centre each SRAM clock between the hold of its inputs and that of its read data
+# A later SRAM clock eats into the hold of the paths into the macro and adds to that of its read data into the bank
+# registers. Each macro's clock moves by half the difference of the two worst hold slacks, taken over FF and SS with
+# the macro's 10% derate, so that both sides keep the same margin, and hold repair mends what both sides lack.
+proc worst_hold {args} {
+  set worst ""
+  foreach corner {slow fast} {
+    foreach end [find_timing_paths -path_delay min -corner $corner {*}$args -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+foreach pass {1 2} {
+  dict for {name entry} $taps_taken {
+    set sram [get_cells $name]
+    set into [worst_hold -to [get_pins -of_objects $sram -filter "direction == input && lib_pin_name != clk"]]
+    set from [worst_hold -from $sram]
+    if {$into eq "" || $from eq ""} continue
+    set shift [expr {($into - $from) / 2.0}]
+    set arrival [clock_arrival [dict get $entry pin] clk_core slow]
+    set target [expr {$arrival + $shift}]
+    set best ""
+    foreach tap $taps {
+      lassign $tap net tap_arrival location
+      lassign $location x y
+      set distance [expr {(abs($x - [dict get $entry x]) + abs($y - [dict get $entry y])) / double($dbu)}]
+      set score [expr {abs($tap_arrival + [dict get $entry delay] - $target) + 0.5 * $distance}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net $tap_arrival $distance]
+      }
+    }
+    lassign $best score net tap_arrival distance
+    set input [[dict get $entry buffer] findITerm A]
+    $input disconnect
+    $input connect $net
+    puts [format "SRAM clock, pass %d, %s: hold %.1f ps into, %.1f ps from, moved %+.1f ps" $pass $name $into $from \
+      $shift]
+    dict set taps_taken $name [dict merge $entry [dict create net $net arrival $tap_arrival distance $distance \
+      into $into from $from]]
+  }
+  estimate_parasitics -placement
+  dict for {name entry} $taps_taken {
+    set delay [expr {[clock_arrival [dict get $entry pin] clk_core slow] - [dict get $entry arrival]}]
+    dict set taps_taken $name delay $delay
+  }
+}
+join_fence
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 # Correct the port registers again after the SRAM buffers and legalization
 balance_port_registers "after the SRAM taps" 3
 join_fence
@@ -326,14 +382,18 @@ report_groups $report "Timing after repair, SS setup and FF hold, placement para
 # Report the SRAM clock taps
 puts $report "SRAM clock taps at SS"
 puts $report ""
-puts $report [format "%-48s %-36s %8s %8s %8s %8s %8s" SRAM tap earliest target tap "clk pin" distance]
+puts $report [format "%-48s %-36s %8s %8s %8s %8s %8s %8s %8s" SRAM tap earliest target tap "clk pin" distance \
+  "hold in" "hold out"]
 dict for {name entry} $taps_taken {
-  puts $report [format "%-48s %-36s %8.1f %8.1f %8.1f %8.1f %8.1f" $name [[dict get $entry net] getName] \
+  set sram [get_cells $name]
+  puts $report [format "%-48s %-36s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $name [[dict get $entry net] getName] \
     [dict get $entry earliest] [dict get $entry target] [dict get $entry arrival] \
-    [clock_arrival [dict get $entry pin] clk_core slow] [dict get $entry distance]]
+    [clock_arrival [dict get $entry pin] clk_core slow] [dict get $entry distance] \
+    [worst_hold -to [get_pins -of_objects $sram -filter "direction == input && lib_pin_name != clk"]] \
+    [worst_hold -from $sram]]
 }
 puts $report ""
-puts $report "Times in ps, distance in um."
+puts $report "Times in ps, distance in um; hold after repair, the worse of FF and SS."
 puts $report ""
 
 # Report the clock elements moved for the port registers

@@ -1,10 +1,10 @@
 # Timing ECO on the routed database
-# Extracts the routed wires, times SS setup and FF hold on them, and mends what misses by its margin with two
-# edits that the routing survives: setup by moving the cells of failing paths to a faster threshold flavour of the
-# same footprint (RVT to LVT to SLVT), which needs no new wires, and hold by a buffer ahead of each failing endpoint.
-# Only the new buffers move, and only the nets whose pins changed are routed again. The resizer's own repair is not
-# used here: on a routed database read from disk it builds its trees from global routes that the session does not
-# hold, and crashes in the global router's net callback or stops with RSZ-0074, even after a fresh global route.
+# Times SS setup and FF and SS hold on the route stage's extraction, and mends what misses by its margin with edits
+# that the routing survives: setup by moving the cells of failing paths to a faster threshold flavour of the same
+# footprint (RVT to LVT to SLVT), which needs no new wires, slew by a buffer ahead of the slow loads, and hold by a
+# buffer ahead of each failing endpoint. Only the new buffers move, and only the nets whose pins changed, with those
+# of the cells around them, are routed again. The resizer's own repair is not used here: on a routed database read
+# from disk it crashed in the global router's net callback or stopped with RSZ-0074 in r13.
 # The database is written as eco.odb whether or not anything was mended, so that fill always starts from one stage.
 source flow/setup.tcl
 set stage_start [clock seconds]
@@ -16,7 +16,8 @@ read_two_corners
 read_db $build/route.odb
 set_parasitics
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
+define_groups
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* DHL* DLL* ASYNC_DFF*}]
 set block [ord::get_db_block]
@@ -52,9 +53,9 @@ proc faster_flavour {master} {
   return ""
 }
 
-# The edits run only with ECO=1: in r13 the detailed routing after them stopped with DRT-1231 (a scan enable pin
-# left without an access point beside a new buffer), so by default the stage only times and passes the database on.
-if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::env(ECO_HOLD_MARGIN))} {
+# The edits run unless ECO=0, which only times the routed database and passes it on.
+if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::env(ECO_HOLD_MARGIN) || \
+    $electrical_misses)} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -84,6 +85,30 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
     incr swapped $pass_swaps
     puts [format "Setup pass %d: %d failing endpoints, %d cells swapped" $pass [llength $ends] $pass_swaps]
     if {!$pass_swaps} break
+  }
+
+  # Slew: a buffer ahead of the loads that see too slow an edge, one for each net
+  set slew_buffers {}
+  foreach pass {1 2} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set slew_log [utl::teeStringEnd]
+    set loads {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $slew_log] {
+      set sta_pin [get_pins -quiet $pin]
+      if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} continue
+      set net [[sta::sta_to_db_pin $sta_pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      dict lappend loads [$net getName] $sta_pin
+    }
+    if {![dict size $loads]} break
+    dict for {net pins} $loads {
+      set count [llength $slew_buffers]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name eco_slew_$count \
+        -net_name eco_slew_net_$count
+      lappend slew_buffers eco_slew_$count
+    }
+    puts [format "Slew pass %d: %d nets buffered, %d buffers so far" $pass [dict size $loads] [llength $slew_buffers]]
   }
 
   # Hold: a buffer ahead of each endpoint that misses at FF, chained again while it still misses
@@ -125,32 +150,77 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   if {[catch {check_placement -verbose} message]} {
     lappend failures "illegal placement after the ECO: $message"
   }
-  puts $report [format "ECO: %d cells moved to a faster flavour, %d hold buffers" $swapped [llength $hold_buffers]]
+  puts $report [format "ECO: %d cells moved to a faster flavour, %d slew buffers, %d hold buffers" $swapped \
+    [llength $slew_buffers] [llength $hold_buffers]]
   puts $report ""
 
-  # Route again the nets whose pins changed or moved
-  set touched {}
+  # Route again the nets whose pins changed or moved, and those of the cells around each new or swapped cell
+  # In r13 the router stopped with DRT-1231 on a scan enable pin beside a new buffer, on a net that the ECO had not
+  # touched: the old wire left the pin no access point next to the new cell. The neighbours' nets are routed afresh.
+  set reach [expr {round(1.5 * [$block getDefUnits])}]
+  set neighbours {}
   foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] getType] ne "CORE"} continue
+      set that [$other getBBox]
+      if {[$that xMax] + $reach < [$box xMin] || [$that xMin] - $reach > [$box xMax] || \
+          [$that yMax] + $reach < [$box yMin] || [$that yMin] - $reach > [$box yMax]} continue
+      dict set neighbours [$other getName] $other
+    }
+  }
+  set touched {}
+  foreach inst [concat $changed [dict values $neighbours]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
         dict set touched [$net getName] $net
       }
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  proc destroy_wires {nets} {
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-  # Global routing gives guides to the nets without wires; nets that keep their wires keep them in detailed routing
+  destroy_wires [dict values $touched]
+  puts $report [format "ECO: %d nets of %d changed and %d neighbouring cells routed again" [dict size $touched] \
+    [llength $changed] [dict size $neighbours]]
+  puts $report ""
+
+  # Route, and where a pin is still left without access, route its cell's nets afresh as well
+  # Global routing gives guides to the nets without wires; nets that keep their wires keep them in detailed routing.
   set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
   set_global_routing_layer_adjustment M3-M7 $::env(ROUTE_ADJUST_UPPER)
-  global_route -congestion_iterations 50
-  puts $report [format "ECO: %d nets routed again" [dict size $touched]]
-  puts $report ""
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  foreach attempt {1 2 3 4} {
+    global_route -congestion_iterations 50
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$stopped} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$route_log"]
+    puts $report "ECO detailed route, attempt $attempt: stopped ($message)"
+    if {![llength $pins] || $attempt == 4} {
+      lappend failures "detailed routing after the ECO stopped: $message"
+      break
+    }
+    set again {}
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set again [$net getName] $net
+        }
+      }
+    }
+    puts $report "  routing [dict size $again] nets of [expr {[llength $pins] / 2}] pins afresh"
+    destroy_wires [dict values $again]
+  }
   set markers [drc_markers $reports/eco_drc.rpt]
   puts $report "DRC markers after the ECO: $markers"
   puts $report ""

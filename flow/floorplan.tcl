@@ -157,12 +157,12 @@ proc port_list {patterns} {
 }
 
 # Place the west pins
-# The clock and reset of each interface go in the middle of its band, and scan inputs take the band across H/2.
+# The coder clock and each reset go in the middle of their interface's band, and scan inputs take the band across H/2.
 set scan_inputs [port_list {scan_en scan_mode scan_in[*]}]
 set scan_band [expr {[llength $scan_inputs] * $::env(PIN_PITCH) / 2}]
 set command [port_list {cmd_data[*] cmd_valid cmd_last cmd_ready}]
 set middle [expr {[llength $command] / 2}]
-set command [linsert $command $middle clk_core rst_core_n]
+set command [linsert $command $middle rst_core_n]
 set codeword [port_list {cw_data[*] cw_valid cw_last cw_ready}]
 set middle [expr {[llength $codeword] / 2}]
 set codeword [linsert $codeword $middle clk_coder rst_coder_n]
@@ -174,7 +174,19 @@ spread_pins $command west [expr {$half + $scan_band}] [expr {$height - $margin}]
 set bus [port_list {re_data[*] re_tag[*] re_valid re_last re_ready}]
 spread_pins $bus south [expr {$width / 2}] [expr {$width - $margin}]
 set scan_outputs [port_list {scan_out[*]}]
-spread_pins $scan_outputs south [expr {$width / 2 - [llength $scan_outputs] * $::env(PIN_PITCH)}] [expr {$width / 2}]
+set scan_west [expr {$width / 2 - [llength $scan_outputs] * $::env(PIN_PITCH)}]
+spread_pins $scan_outputs south $scan_west [expr {$width / 2}]
+
+# Place the core clock on the south edge below the sinks' centroid
+# The sinks' centroid lies at about (99, 45) um. From the old pin on the west edge, at y = 100 um, the farthest sink
+# lay 365 um away and the tree took 451 ps at SS (r13). From (100, 0) the farthest lies 213 um away.
+set clock_x $::env(CLOCK_PIN_X)
+if {$clock_x > $scan_west - 1.0 || $clock_x < $margin + 1.0} {
+  error [format "clk_core at x = %.1f um would meet the scan outputs or the corner (%.1f to %.1f um free)" $clock_x \
+    [expr {$margin + 1.0}] [expr {$scan_west - 1.0}]]
+}
+place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.2} -force_to_die_boundary \
+  -placed_status
 
 # Check that every port is placed
 foreach bterm [$block getBTerms] {

@@ -2,7 +2,8 @@
 source flow/setup.tcl
 read_views
 read_db $build/scan.odb
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
+define_groups
 set_parasitics
 
 # Keep SLVT for timing repair after the clock tree, and hold the platform's barred cells out
@@ -10,11 +11,7 @@ set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SD
 set_dont_touch [get_nets scan_si_tie]
 
 # Buffer the ports
-# buffer_ports leaves out inputs under case analysis, so scan_en and scan_mode get theirs by hand.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-foreach port {scan_en scan_mode} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $port -buffer_name ${port}_buffer
-}
 
 # Global placement
 # Place on the bounding rectangle and restore the L afterwards, because gpl counts the notch's system blockage
@@ -27,13 +24,7 @@ $block setDieArea $outline
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-# Lift the case analysis on the test controls for repair, so that scan_en and scan_mode, which reach every scan
-# flop and clock gate, get buffer trees. Repair skips nets that it takes as constant.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
 
 # Connect the supplies of the new buffers
 global_connect

@@ -9,6 +9,7 @@ set failures {}
 utl::teeStringBegin
 read_sdc $::env(FUNC_SDC)
 set sdc_log [utl::teeStringEnd]
+define_groups
 foreach line [split $sdc_log "\n"] {
   if {[regexp {WARNING STA-\d+\].*(not found|no valid objects|matches nothing)} $line]} {
     lappend failures "constraint matches nothing: $line"

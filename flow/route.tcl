@@ -10,7 +10,8 @@ read_db $build/cts.odb
 set_parasitics
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
+define_groups
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* DHL* DLL* ASYNC_DFF*}]
 set block [ord::get_db_block]
 
@@ -34,20 +35,48 @@ if {$routed} {
 }
 
 # Time on global-route parasitics
-# Timing is not repaired here, because repair_timing on global-route parasitics stops with GRT-0229 (edge usage
-# wraps around) in this release. The clock tree stage repairs setup with a margin instead.
 estimate_parasitics -global_routing
 set report [open $reports/route.rpt w]
 puts $report "Global route usage"
 puts $report ""
 puts $report [join $overflow_lines "\n"]
 puts $report ""
-set worst_setup [report_groups $report "Timing after global route, SS setup and FF hold, global-route parasitics"]
+report_groups $report "Timing after global route, before repair, global-route parasitics"
+
+# Repair slew, then timing, on global-route parasitics
+# Each repair is followed by legalization inside an incremental global route, so that the router's usage follows
+# the moved cells. Repair in one session with the global route, as here, runs clean; in r13 repair_timing on a
+# database whose global route had not been made in the same session stopped with GRT-0229.
+set repair_start [clock seconds]
+repair_design
+global_route -start_incremental
+join_fence
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 5
+global_route -start_incremental
+join_fence
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_connect
+estimate_parasitics -global_routing
+set worst_setup [report_groups $report "Timing after repair at global route, global-route parasitics"]
+puts $report [format "Repair at global route %.1f min" [expr {([clock seconds] - $repair_start) / 60.0}]]
+puts $report ""
 puts $report [format "Global route %.1f min" [expr {([clock seconds] - $global_start) / 60.0}]]
 puts $report ""
 flush $report
 write_db $build/groute.odb
 write_guides $build/route.guide
+
+# Stop here when only the global route is asked for, to judge a change before detailed routing
+if {$::env(ROUTE_GLOBAL_ONLY)} {
+  close $report
+  puts [read [open $reports/route.rpt]]
+  exit 0
+}
 
 # Stop when setup is far from met
 if {$worst_setup < -$::env(ROUTE_SETUP_LIMIT)} {

@@ -261,12 +261,95 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net "scan_in\[$chain\]" -buffer_name scan_in_${chain}_buffer
 }
 
+# Collect the scan enable's loads behind the placement's buffer tree
+set enable_net [port_net $block scan_en]
+set enable_loads {}
+set tree_buffers {}
+set frontier [list $enable_net]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend tree_buffers $inst
+      lappend frontier [[$inst findITerm Y] getNet]
+    } else {
+      lappend enable_loads $iterm
+    }
+  }
+}
+
+# Rebuild the scan enable as one buffer per region
+# After routing, the tree that placement had built from estimated wires left scan enable pins at 428 ps of slew.
+# Each square region of SCAN_ENABLE_TILE um gets its own buffer at the centroid of its loads, and repair then buffers
+# the trunk from the port to those buffers and splits any region that still drives too much.
+set port_buffer [lindex $tree_buffers 0]
+set trunk [[$port_buffer findITerm Y] getNet]
+foreach iterm $enable_loads {
+  $iterm disconnect
+}
+foreach inst [lrange $tree_buffers 1 end] {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && $output ne $trunk} {
+    odb::dbNet_destroy $output
+  }
+}
+foreach iterm [$trunk getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+  }
+}
+set tile [expr {round($::env(SCAN_ENABLE_TILE) * $dbu)}]
+set regions [dict create]
+foreach iterm $enable_loads {
+  lassign [inst_center [$iterm getInst]] x y
+  dict lappend regions "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+}
+set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set count 0
+dict for {region loads} $regions {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [inst_center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $enable_buffer scan_en_region_$count]
+  set net [odb::dbNet_create $block scan_en_region_net_$count]
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+puts "Scan enable: [llength $enable_loads] loads, [expr {[llength $tree_buffers] - 1}] placement buffers replaced by\
+  $count region buffers"
+
+# Repair slew and capacitance on the stitched nets, the long chain hops and the scan enable trunk among them
+read_sdc $::env(FLOW_SDC)
+set_parasitics
+set_dont_use [get_lib_cells {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* DHL* DLL* ASYNC_DFF*}]
+global_connect
+join_fence
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # Legalize the new buffers
 global_connect
+join_fence
 detailed_placement
 check_placement -verbose
 
 # Write the chain map
+set hops {}
 set handle [open $reports/scan_chains.txt w]
 puts $handle "# chain clock length, then one line a stage: position, flop, whether it inverts"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -282,13 +365,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [port_center $block "scan_in\[$chain\]"]
   set wire 0
   foreach point [concat [lmap inst $members {inst_center $inst}] [list [inst_center [dict get $out_buffer $chain]]]] {
-    incr wire [distance $previous $point]
+    set hop [distance $previous $point]
+    incr wire $hop
+    lappend hops [list [expr {double($hop) / $dbu}] $chain]
     set previous $point
   }
   puts [format "Chain %2d on %-9s %5d flops, about %5.0f um of wire, ends at %s" $chain $clock [llength $members] \
     [expr {double($wire) / $dbu}] [plain_name [lindex $members end]]]
 }
 close $handle
+
+# Report the longest chain hops, which repair has buffered where their slew needed it
+foreach hop [lrange [lsort -real -decreasing -index 0 $hops] 0 9] {
+  puts [format "Long chain hop: %6.1f um in chain %d" {*}$hop]
+}
 
 write_db $build/stitched.odb
 write_def $build/stitched.def

@@ -48,6 +48,7 @@ proc read_two_corners {} {
   suppress_message STA 1140
   set libdir $platform/lib/NLDM
   define_corners slow fast
+  set ::two_corners 1
   foreach {corner tag} {slow SS fast FF} {
     foreach vt {L R SL} {
       foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
@@ -59,18 +60,64 @@ proc read_two_corners {} {
   }
 }
 
-# Report WNS, TNS and failing endpoints of each path group, hold beside setup
+# Define path groups by interface and memory
+# Every group is disjoint from the others: ports by pin, SRAMs and registers by instance, so that a path belongs to
+# exactly one group and a fix that only moves violations between groups shows in the tables.
+proc define_groups {} {
+  set srams [get_cells -filter "ref_name =~ fakeram*" *]
+  set sram_names [lmap cell $srams {get_full_name $cell}]
+  foreach clock {clk_core clk_coder} {
+    set registers($clock) {}
+    foreach cell [all_registers -clock [get_clocks $clock]] {
+      if {[get_full_name $cell] ni $sram_names} {
+        lappend registers($clock) $cell
+      }
+    }
+  }
+  group_path -name cmd_in -from [get_ports {cmd_valid cmd_data[*] cmd_last}]
+  group_path -name cw_in -from [get_ports {cw_valid cw_data[*] cw_last}]
+  group_path -name ready_out -to [get_ports {cmd_ready cw_ready}]
+  group_path -name re_out -to [get_ports {re_valid re_data[*] re_last re_tag[*]}]
+  group_path -name re_ready -from [get_ports re_ready]
+  group_path -name reset_in -from [get_ports {rst_core_n rst_coder_n}]
+  group_path -name scan_in -from [get_ports {scan_en scan_mode scan_in[*]}]
+  group_path -name scan_out -to [get_ports {scan_out[*]}]
+  group_path -name sram_read -from $srams
+  group_path -name sram_in -to $srams
+  group_path -name clock_gate -to [get_cells -filter "ref_name =~ ICG*" *]
+  group_path -name core_reg -from $registers(clk_core) -to $registers(clk_core)
+  group_path -name coder_reg -from $registers(clk_coder) -to $registers(clk_coder)
+  group_path -name core_to_coder -from $registers(clk_core) -to $registers(clk_coder)
+  group_path -name coder_to_core -from $registers(clk_coder) -to $registers(clk_core)
+}
+
+# Report WNS, TNS and failing endpoints of each path group: setup at SS, hold at FF and at SS
 proc report_groups {file title} {
   puts $file $title
   puts $file ""
-  puts $file [format "%-22s %10s %12s %8s %10s %12s %8s" group "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
+  puts $file [format "%-14s %8s %10s %6s   %8s %10s %6s   %8s %10s %6s" "" "setup SS" "" "" "hold FF" "" "" \
+    "hold SS" "" ""]
+  puts $file [format "%-14s %8s %10s %6s   %8s %10s %6s   %8s %10s %6s" group WNS TNS fail WNS TNS fail WNS TNS fail]
   set worst_setup 0.0
+  set totals {"" 0.0 0 "" 0.0 0 "" 0.0 0}
   foreach group [sta::path_group_names] {
     if {$group eq "unconstrained"} continue
     set row [list $group]
-    foreach side {max min} {
-      set ends [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max 1e30]
+    set column 0
+    foreach {side corner} {max slow min fast min slow} {
+      # A session with the SS views alone has no FF column
+      if {![info exists ::two_corners]} {
+        if {$corner eq "fast"} {
+          lappend row - - -
+          incr column 3
+          continue
+        }
+        set corner_option {}
+      } else {
+        set corner_option [list -corner $corner]
+      }
+      set ends [find_timing_paths -path_delay $side {*}$corner_option -path_group [list $group] \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30]
       set worst ""
       set total 0.0
       set failing 0
@@ -87,11 +134,23 @@ proc report_groups {file title} {
       if {$side eq "max" && $worst ne ""} {
         set worst_setup [expr {min($worst_setup, $worst)}]
       }
+      if {$worst ne "" && ([lindex $totals $column] eq "" || $worst < [lindex $totals $column])} {
+        lset totals $column $worst
+      }
+      lset totals [expr {$column + 1}] [expr {[lindex $totals [expr {$column + 1}]] + $total}]
+      lset totals [expr {$column + 2}] [expr {[lindex $totals [expr {$column + 2}]] + $failing}]
+      incr column 3
       lappend row [expr {$worst eq "" ? "-" : [format %.1f $worst]}] [format %.1f $total] $failing
     }
-    puts $file [format "%-22s %10s %12s %8s %10s %12s %8s" {*}$row]
+    puts $file [format "%-14s %8s %10s %6s   %8s %10s %6s   %8s %10s %6s" {*}$row]
   }
+  set row [list all]
+  foreach {worst total failing} $totals {
+    lappend row [expr {$worst eq "" ? "-" : [format %.1f $worst]}] [format %.1f $total] $failing
+  }
+  puts $file [format "%-14s %8s %10s %6s   %8s %10s %6s   %8s %10s %6s" {*}$row]
   puts $file ""
+  flush $file
   return $worst_setup
 }
 

@@ -7,6 +7,7 @@ JOBS ?= 4
 include flow/flow.mk
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_L.sv
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_DIR := build/sim
@@ -56,11 +57,11 @@ cases:
 	python3 model/gen_cases.py
 
 # Build the bench once and run every run of design.json
-$(SIM_DIR)/Vrsm_tb: $(DESIGN_FILES) $(SIM_MODELS) tb/rsm_tb.sv
+$(SIM_DIR)/Vrsm_tb: $(DESIGN_FILES) $(SIM_MODELS) $(BENCH_FILES)
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing --assert -O2 -j $(JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Irtl --top-module rsm_tb --Mdir $(SIM_DIR)/obj -o ../Vrsm_tb \
-	  $(DESIGN_FILES) $(SIM_MODELS) tb/rsm_tb.sv > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
+	  $(DESIGN_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
 
 sim: $(SIM_DIR)/Vrsm_tb
 	@fail=0; for run in $(BENCH_RUNS); do \

@@ -49,6 +49,7 @@
   "bench": {
     "top": "rsm_tb",
     "files": [
+      "tb/rsm_first_re_check.sv",
       "tb/rsm_tb.sv"
     ],
     "inc": [],

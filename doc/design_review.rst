@@ -84,7 +84,8 @@ First review
      - The start is defined as the cycle that takes the narrowband-symbol
        off the list and issues its first read. The planned path is nine
        cycles, and the output register is the skid buffer's main register.
-     - RTL assertion in ``rsm_mapper`` on the latency, hit by every run
+     - first-RE checker that the testbench binds into ``rsm_mapper``, hit
+       by every run
    * - R8
      - The claim registered one-hot requests over all 96 narrowbands, which
        alone exceeded the block's size at 96 entries.
@@ -216,3 +217,28 @@ Own findings
        narrowband-symbol (at most six words) within six cycles, so lanes
        never contend in practice; bank arbitration stays round-robin.
      - ``test=workload`` (``symbol_cycles`` = 18 with slots of one bank)
+
+Function check findings
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F2
+     - The first-RE latency was checked by counters and an assertion inside
+       the mapper. The count ended at the mapper's beat register, one
+       register short of ``re_valid``, and the counters were synthesized
+       with the design.
+     - moderate
+     - The counters are removed from the RTL. A checker bound into the
+       mapper counts from the start to the first valid beat 0 on
+       ``re_valid`` and fails the run when a start passes 12 cycles with
+       ``re_ready`` high. The locked limits hold ``bench_first_re_cycles``
+       at 12 at most. Every start takes 11 cycles.
+     - every run; ``FIGURE first_re_cycles`` of ``test=workload``

@@ -348,6 +348,14 @@ This holds for lists of one to 16 entries and with several entries on slots
 of one bank. Between subframes there is a setup gap of up to about 100 cycles
 per listed entry.
 
+The first RE of a narrowband-symbol reaches the RE bus within 12 ``clk_core``
+cycles of its start. Cycle 0 is the cycle in which the mapper takes the
+narrowband-symbol off the transmission list and issues its first codeword
+read, and the count ends in the first cycle in which its beat 0 is valid on
+``re_valid``. The limit holds for every start while ``re_ready`` is high
+from cycle 0 to that beat. The testbench reports the largest count of a run
+as ``first_re_cycles``.
+
 ``re_ready`` low stalls the bus without loss. Beats are never dropped,
 duplicated or reordered, however long the stall.
 

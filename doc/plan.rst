@@ -200,7 +200,8 @@ checks the handshake and reset rules of every port in every run.
 Run                                  Covers
 ===================================  ===================================================
 ``test=workload``                    all six cells, lists of one to five entries, slots
-                                     of one bank; prints ``FIGURE symbol_cycles``; power
+                                     of one bank; prints ``FIGURE symbol_cycles`` and
+                                     ``FIGURE first_re_cycles``; power
 ``test=basic``                       QPSK over a block of four subframes, 16QAM, PSS,
                                      SSS, PBCH, CRS, DMRS, partial allocations
 ``test=collide``                     claims lost every second hop interval, counting,
@@ -223,9 +224,16 @@ Run                                  Covers
                                      settings, repetition counts with single high bits
 ===================================  ===================================================
 
-The RTL carries assertions on the start-to-first-beat latency of the mapper
-(at most 11 cycles to the output stage, 12 at ``re_data``) and on the
-registered lowest free entry of the scheduler.
+The RTL carries an assertion on the registered lowest free entry of the
+scheduler. The first-RE latency is checked at the RE bus by a checker that
+the testbench binds into the mapper (``tb/rsm_first_re_check.sv``). It takes
+each start from the mapper's ``launch``, ends the count at the first valid
+beat 0 on ``re_valid``, and fails the run when a start passes 12 cycles with
+``re_ready`` high. The path is 11 cycles for every start: the lane's word
+reads from cycle 1, its first beat taken in cycle 9 at the end of its
+warm-up, the mapper's beat register in cycle 10 and the RE output register
+in cycle 11. A netlist has no ``rsm_mapper`` to bind to, so netlist and mutant
+simulations run without the checker.
 
 Scan
 ----

@@ -570,7 +570,6 @@ module rsm_mapper
   end
 
   // context reads after a start
-  logic start_q;
   logic restore_read;
   logic restore_data;
   logic [1:0] restore_lane;
@@ -583,14 +582,12 @@ module rsm_mapper
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_q <= 1'b0;
       restore_read <= 1'b0;
       restore_data <= 1'b0;
       dmrs_pending <= 1'b0;
       dmrs_read <= 1'b0;
       dmrs_data <= 1'b0;
     end else begin
-      start_q <= launch;
       restore_read <= launch && !continue_hit;
       restore_data <= restore_read;
       dmrs_pending <= launch && next_dmrs;
@@ -864,35 +861,5 @@ module rsm_mapper
 
   // subframe end once every beat is accepted and every state saved
   assign symbols_done = phase == SYMBOLS && scan_done && !cand_valid && !desc_valid && !bits_valid && !next_valid && fifo_count == '0 && !beat_valid && &lane_idle && !restore_read && !restore_data && !dmrs_pending && !dmrs_read && !dmrs_data;
-
-  // latency from a start to its first beat with beat_ready held high
-  logic latency_waiting;
-  logic latency_ready;
-  logic [3:0] latency_age;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      latency_waiting <= 1'b0;
-    end else if (start_q) begin
-      latency_waiting <= 1'b1;
-      latency_ready <= beat_ready;
-      latency_age <= 4'd1;
-    end else if (latency_waiting) begin
-      latency_ready <= latency_ready && beat_ready;
-      if (latency_age != 4'hf) begin
-        latency_age <= latency_age + 4'd1;
-      end
-      if (beat_valid && beat_tag[4:0] == '0) begin
-        latency_waiting <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n && latency_waiting && latency_ready) begin
-      assert (latency_age <= 4'd11)
-      else $error("first beat of a narrowband-symbol later than 11 cycles after its start");
-    end
-  end
 
 endmodule

@@ -242,3 +242,13 @@ Function check findings
        ``re_ready`` high. The locked limits hold ``bench_first_re_cycles``
        at 12 at most. Every start takes 11 cycles.
      - every run; ``FIGURE first_re_cycles`` of ``test=workload``
+   * - F4
+     - The mutant check left six survivors, three of them in control
+       logic, with no reason given for any of them.
+     - moderate
+     - Each survivor was worked through against the RTL. Five change no
+       port under any input that the interface allows, and the plan lists
+       them with the reason. The sixth ends an empty subframe one or two
+       cycles earlier, which the interface allows, and stays a survivor.
+       No test was added and the design is unchanged.
+     - sign-off ``mutants``: 27 of 30 and 17 of 20 in control logic

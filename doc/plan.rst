@@ -235,6 +235,46 @@ warm-up, the mapper's beat register in cycle 10 and the RE output register
 in cycle 11. A netlist has no ``rsm_mapper`` to bind to, so netlist and mutant
 simulations run without the checker.
 
+The mutant check of the sign-off draws its own mutants from the RTL. A
+survivor that no input allowed by the interface can show is listed here with
+the reason, by its place and change, since the draw numbers move with the
+RTL.
+
+=======================================  ================================================
+Mutant                                   Why no allowed input shows it
+=======================================  ================================================
+``rsm_mapper``, bit 3 of the constant    The list holds at most 16 entries, one for each
+in ``push_index != 5'(LIST_MAX)`` of     narrowband of the cell, so ``push_index`` is at
+the offset write inverted (16 to 24)     most 15 at every push and both comparisons are
+                                         true.
+UE settings SRAM (``u_rep_state[0]``),   Bit 44 of UE word 0 is reserved. A grant reads
+write data bit 44 (``ue_first[44]``)     only bits 43:32, 23:20, 16, 12 and 10:8 of the
+stuck at 1                               stored word.
+``rsm_mapper``, ``bits_valid`` stuck at  ``lane_match`` is read only while ``next_valid``
+1 as the load enable of                  is high and at a start. In those cycles no entry
+``lane_match``                           enters the pipeline and the owners change only
+                                         at a start, so loading in every cycle gives the
+                                         same value.
+``rsm_window_entry``, ``active`` stuck   The hold path is taken only when the entry's
+at 1 on the hold path of ``active``      clock gate opens for ``bind_set`` or
+                                         ``drop_set``, and the scheduler binds or drops
+                                         only active entries.
+``rsm_cw_fifo``, ``coder_rst_n`` stuck   The write pointer is then also cleared in a core
+at 0 in the write pointer clear          reset alone, while ``rd_running_coder`` is low
+                                         and no word is taken. After a core reset of at
+                                         least four cycles the read side follows the
+                                         cleared pointer before it restarts. Only a
+                                         reset of one or two cycles shows the mutant,
+                                         and such a reset loses codeword words in the
+                                         unmutated design as well.
+=======================================  ================================================
+
+The mutant that holds ``multiplier == '0`` at 1 in ``done_empty`` of
+``rsm_mapper`` can be shown but is allowed by the interface. An empty list
+then ends one or two cycles earlier in subframes 3 to 9 of a frame, so
+``cmd_ready`` rises earlier after that SUBFRAME. The testbench does not pin
+that timing, and the mutant stays a survivor.
+
 Scan
 ----
 

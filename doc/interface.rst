@@ -405,3 +405,104 @@ Scan
 ``scan_en`` and ``scan_mode`` must be 0 in functional mode. In scan shift both
 are 1, and both clocks run at 100 MHz. ``scan_out`` is 0 in functional mode
 of the unstitched netlist.
+
+Final revision: NR coexistence reservation
+------------------------------------------
+
+The final revision lets a cell share its band with an NR carrier. Each cell
+holds a reservation pattern of subframes and symbols that it leaves free for
+NR, and L2 loads it with a RESERVE packet (type 5). The ports, the other
+packets and every rule above stay as they are. The base revision still
+consumes and discards type 5 as an unknown packet.
+
+RESERVE, word 0:
+
+=======  ===========  =================================================
+Bits     Field        Meaning
+=======  ===========  =================================================
+63:60    type         5
+58:56    cell         cell 0 to 5
+55:42    symbols      bit ``42 + l`` set: symbol ``l`` is reserved in
+                      every marked subframe
+40       period       0: pattern of 10 subframes, 1: of 40 subframes
+39:0     subframes    bit ``k`` set: subframe ``k`` of the period is
+                      marked (bits 39:10 are ignored with a period of 10)
+=======  ===========  =================================================
+
+RESERVE takes one word and one or two cycles, like CELL. Subframe ``n_abs``
+is subframe ``n_abs mod 10`` or ``n_abs mod 40`` of the period. 10240 is a
+multiple of 40, so the pattern runs on evenly across the wrap of ``n_abs``.
+
+Taking effect
+~~~~~~~~~~~~~
+
+A RESERVE packet replaces the whole pattern of its cell. It applies from the
+next SUBFRAME of that cell, to timelines that are already active too, in the
+same way as a CELL packet. A CELL packet leaves the pattern as it is. A
+RESERVE for cell 6 or 7 is consumed and has no effect. After reset no cell
+has a pattern (period 10, nothing marked, no symbol reserved). A core reset
+clears every pattern, so L2 must send its RESERVE packets again along with
+its CELL packets.
+
+Reserved subframes and symbols
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A marked subframe is fully reserved when all 14 symbols are reserved
+(``symbols`` = 0x3FFF), and partially reserved otherwise. A pattern with no
+symbol set reserves nothing, whatever it marks. This definition of a fully
+reserved subframe is the one that 3GPP TS 36.213 gives for NB-IoT
+(Narrowband physical downlink shared channel related procedures, 16.4).
+
+- **Fully reserved subframe.** The scheduler handles it exactly like an
+  invalid subframe (step 2 of `Subframe step`_): no entry of the cell sends,
+  no repetition is counted, and it is not a valid subframe for retuning.
+  Starts, hopping, binding and scrambling blocks go on by the absolute
+  subframe number, as they do over invalid subframes. A fully reserved
+  subframe does not count as a repetition, because every timeline must
+  still send its R repetitions in subframes that the UE can receive, which
+  is also how 3GPP TS 36.211 postpones an NB-IoT transmission over a fully
+  reserved subframe (Narrowband physical downlink shared channel, Mapping
+  to resource elements, 10.2.3.4).
+- **Partially reserved subframe.** The subframe is counted and claimed as
+  usual. The mapper skips its reserved symbols for every entry of the cell:
+  they are not sent on the RE bus, and they take no codeword bits. The data
+  REs of the next sent symbol go on with the codeword bits and the
+  scrambling sequence where the last sent symbol stopped. CRS, DMRS, PSS,
+  SSS and PBCH REs of the symbols that are sent are unchanged.
+
+The codeword fit at binding is unchanged and counts every symbol from
+``start_sym``, reserved or not, so a reservation never discards a grant.
+
+Reserved symbols leave no gap on the RE bus. With ``re_ready`` held high,
+the narrowband-symbols of a subframe still start every 18 cycles
+(``symbol_cycles`` at most 18). A narrowband-symbol's first beat is valid on
+``re_valid`` at most 12 cycles after the mapper takes it off its list
+(``first_re_cycles`` at most 12).
+
+Where reservations meet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================  ==========================================
+Case                                              Outcome
+================================================  ==========================================
+pattern change while timelines are active         applies from the cell's next SUBFRAME;
+                                                  repetitions already counted stand
+reserved symbol on a DMRS symbol                  that symbol is not sent; the other DMRS
+                                                  symbols keep their REs, each from ``m = 0``
+reserved symbol on a retuning symbol              no further effect; the retuning symbols
+                                                  are not sent and do not move
+reserved symbol before ``start_sym``              no effect
+fully reserved first subframe of a timeline       the entry becomes active there and counts
+                                                  from its next valid subframe, which needs
+                                                  no retuning
+fully reserved first subframe of a scrambling     the block still starts there; the other
+block                                             subframes of the block use its ``n_blk``
+every symbol of a subframe reserved               fully reserved subframe: handled as an
+                                                  invalid subframe
+every symbol that an entry sends reserved, not    partially reserved subframe: counted, and
+all 14                                            the entry sends nothing in it
+marked subframe that is also invalid              invalid; the reservation adds nothing
+patterns of two cells                             independent; a RESERVE changes only the
+                                                  pattern of its own cell
+RESERVE with no symbol set                        reserves nothing
+================================================  ==========================================

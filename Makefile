@@ -50,10 +50,11 @@ CI_OUT := build/ci
 
 all: place_timing
 
-# Regenerate the test cases from the reference model
+# Regenerate the test cases from the reference model, the final revision's after the base's
 cases:
 	python3 model/rsm_model.py
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --final
 
 # Build the bench once and run every run of design.json
 $(SIM_DIR)/Vrsm_tb: $(DESIGN_FILES) $(SIM_MODELS) tb/rsm_tb.sv
@@ -78,7 +79,8 @@ test:
 	@echo "reference model self-check and case regeneration"
 	python3 model/rsm_model.py > $(CI_OUT)/model.log 2>&1 || (tail -20 $(CI_OUT)/model.log; exit 1)
 	python3 model/gen_cases.py > $(CI_OUT)/cases.log 2>&1 || (tail -20 $(CI_OUT)/cases.log; exit 1)
-	git diff --exit-code --stat -- tests/cases
+	python3 model/gen_cases.py --final > $(CI_OUT)/cases_final.log 2>&1 || (tail -20 $(CI_OUT)/cases_final.log; exit 1)
+	git diff --exit-code --stat -- tests/cases tests/cases_final
 	@echo "four-state reset simulation"
 	./scripts/xcheck.sh build/xcheck
 	@echo "function checks: lock, design, bench, coverage, mutants"

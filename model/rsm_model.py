@@ -34,7 +34,10 @@ TYPE_SUBFRAME = 1
 TYPE_GRANT = 2
 TYPE_CELL = 3
 TYPE_UE = 4
+TYPE_RESERVE = 5
 PACKET_WORDS = {TYPE_SUBFRAME: 1, TYPE_GRANT: 1, TYPE_CELL: 1, TYPE_UE: 2}
+FINAL_PACKET_WORDS = {**PACKET_WORDS, TYPE_RESERVE: 1}
+ALL_SYMBOLS = (1 << SYMBOLS) - 1
 
 
 class ModelError(Exception):
@@ -151,6 +154,16 @@ class CellSettings:
     invalid: int = 0
 
 
+@dataclass
+class Reservation:
+    period: int = 10
+    subframes: int = 0
+    symbols: int = 0
+
+    def reserved_symbols(self, n_abs):
+        return self.symbols if (self.subframes >> (n_abs % self.period)) & 1 else 0
+
+
 @dataclass(frozen=True)
 class UeSettings:
     reps: int
@@ -225,14 +238,17 @@ class Result:
 
 
 class RsmModel:
-    def __init__(self, entries=None):
+    # final=True models the final revision, which reads type 5 as a RESERVE packet
+    def __init__(self, entries=None, final=False):
         self.entries = window_entries() if entries is None else entries
+        self.final = final
         self.ue_settings = {}
         self.pending = []
         self.reset_core_state()
 
     def reset_core_state(self):
         self.cells = [CellSettings() for _ in range(CELLS)]
+        self.reservations = [Reservation() for _ in range(CELLS)]
         self.window = [None] * self.entries
         self.slots = [Slot() for _ in range(SLOTS)]
 
@@ -240,7 +256,7 @@ class RsmModel:
 
     def command(self, words):
         packet_type = bits(words[0], 63, 60)
-        needed = PACKET_WORDS.get(packet_type)
+        needed = (FINAL_PACKET_WORDS if self.final else PACKET_WORDS).get(packet_type)
         if needed is None:
             return Result("unknown")
         if len(words) < needed:
@@ -250,6 +266,7 @@ class RsmModel:
             TYPE_GRANT: self._grant_packet,
             TYPE_CELL: self._cell_packet,
             TYPE_UE: self._ue_packet,
+            TYPE_RESERVE: self._reserve_packet,
         }[packet_type]
         return handler(words)
 
@@ -272,6 +289,18 @@ class RsmModel:
             invalid=bits(word, 9, 0),
         )
         return Result("cell")
+
+    def _reserve_packet(self, words):
+        word = words[0]
+        cell = bits(word, 58, 56)
+        if cell >= CELLS:
+            return Result("reserve")
+        self.reservations[cell] = Reservation(
+            period=40 if bits(word, 40, 40) else 10,
+            subframes=bits(word, 39, 0),
+            symbols=bits(word, 55, 42),
+        )
+        return Result("reserve")
 
     def _ue_packet(self, words):
         first, second = words[0], words[1]
@@ -341,8 +370,11 @@ class RsmModel:
                 entry.active = True
         active = [entry for entry in entries if entry.active]
 
-        # Check validity
-        valid = not (settings.invalid >> (n_abs % 10)) & 1
+        # Check validity and reservation
+        invalid = (settings.invalid >> (n_abs % 10)) & 1
+        reserved_symbols = self.reservations[cell].reserved_symbols(n_abs)
+        fully_reserved = reserved_symbols == ALL_SYMBOLS
+        valid = not invalid and not fully_reserved
 
         # Hop
         narrowbands = {entry.index: self.hopped_nb(entry, settings, n_abs) for entry in active}
@@ -385,7 +417,8 @@ class RsmModel:
         symbol_sets = {}
         for entry in listed:
             first = entry.ue.start_sym + (2 if retune[entry.index] else 0)
-            symbol_sets[entry.index] = tuple(range(first, SYMBOLS))
+            symbol_sets[entry.index] = tuple(symbol for symbol in range(first, SYMBOLS)
+                                             if not (reserved_symbols >> symbol) & 1)
         result.beats = self._map(cell, n_abs, settings, listed, narrowbands, symbol_sets)
 
         # Report outcomes
@@ -394,8 +427,10 @@ class RsmModel:
                 state = "discarded"
             elif not entry.active:
                 state = "waiting"
-            elif not valid:
+            elif invalid:
                 state = "invalid"
+            elif not valid:
+                state = "reserved"
             elif not entry.bound:
                 state = "unbound"
             elif winners.get(narrowbands[entry.index]) is entry:
@@ -568,6 +603,16 @@ def self_check(verbose=True):
     check("tag", make_tag(5, 15, 10239, 13, 17), 0x2FCFFFB1)
     check("scrambling c_init", scrambling_init(0xFFFF, 10239, 3, 503),
           0xFFFF * 2**14 + (10232 % 10) * 2**9 + 503)
+
+    # Check the reservation pattern over both periods and the RESERVE fields
+    pattern = Reservation(period=40, subframes=(1 << 39) | (1 << 7), symbols=0x60)
+    check("period 40 across the wrap", [pattern.reserved_symbols(n) for n in (10239, 0, 7, 17, 47)],
+          [0x60, 0, 0x60, 0, 0x60])
+    check("period 10 ignores bits 39:10", Reservation(10, (1 << 12) | (1 << 2), 5).reserved_symbols(12), 5)
+    final = RsmModel(entries=4, final=True)
+    final.command([(TYPE_RESERVE << 60) | (2 << 56) | (ALL_SYMBOLS << 42) | (1 << 40) | (1 << 33)])
+    check("RESERVE fields", final.reservations[2], Reservation(40, 1 << 33, ALL_SYMBOLS))
+    check("type 5 unknown in the base", RsmModel(entries=4).command([TYPE_RESERVE << 60]).kind, "unknown")
 
     if failures:
         for failure in failures:

@@ -60,7 +60,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make test` | the CI set: model self-check and case regeneration, the four-state reset simulation, lock, design, bench, coverage and mutant checks, the flow to placed timing, the early sign-off on the placed database and the floorplan check |
 | `make sim` | builds the testbench with Verilator and runs every run of `design.json` |
-| `make cases` | runs the reference model's self-check and regenerates `tests/cases/` |
+| `make cases` | runs the reference model's self-check and regenerates `tests/cases/` and the final revision's `tests/cases_final/` |
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make place_timing` | synthesis, floorplan, power grid, scan swap and placement, with placed timing at SS |
 | `make finish` | goes on with scan stitching, clock trees, routing, the ECO stage (`ECO=1` to edit), fill, the final netlist and GDS |

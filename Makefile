@@ -12,7 +12,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ","
 SIM_DIR := build/sim
 PERIOD_NS := 1.017253
 
-.PHONY: all cases sim test lint clean xcheck base_floorplan signoff power_sources
+.PHONY: all cases sim test lint clean xcheck base_floorplan signoff power_sources final_src final_sim
 
 # Base floorplan for the final revision: die, pins, macros and power grid
 base_floorplan: $(BUILD)/pdn.odb
@@ -68,6 +68,39 @@ sim: $(SIM_DIR)/Vrsm_tb
 	  args=$${run//,/ }; \
 	  log=$(SIM_DIR)/$${run//[+=,]/_}.log; \
 	  ./$(SIM_DIR)/Vrsm_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  result=$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$args: $${result:-no verdict}"; \
+	  grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || fail=1; \
+	done; exit $$fail
+
+# Final revision: a copy of the base sources with eco/final.patch applied and the new files of eco/rtl
+FINAL_SRC ?= build/final/src
+FINAL_SIM_DIR ?= build/final/sim
+FINAL_FILES = $(shell python3 -c 'import json; print(" ".join(f.replace("build/final/src", "$(FINAL_SRC)", 1) for f in json.load(open("design_final.json"))["files"]))')
+FINAL_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design_final.json"))["bench"]["plusargs"]))')
+
+$(FINAL_SRC)/.applied: eco/final.patch $(wildcard eco/rtl/*.sv) $(wildcard rtl/*.sv) tb/rsm_tb.sv design.json
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)
+	cp -r rtl tb design.json $(FINAL_SRC)/
+	cp eco/rtl/*.sv $(FINAL_SRC)/rtl/
+	patch -p1 -d $(FINAL_SRC) --no-backup-if-mismatch --quiet < eco/final.patch
+	touch $@
+
+final_src: $(FINAL_SRC)/.applied
+
+# Build the final bench once and run every run of design_final.json
+$(FINAL_SIM_DIR)/Vrsm_tb: $(FINAL_SRC)/.applied $(SIM_MODELS)
+	@mkdir -p $(FINAL_SIM_DIR)
+	verilator --binary --timing --assert -O2 -j $(JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -I$(FINAL_SRC)/rtl --top-module rsm_tb --Mdir $(FINAL_SIM_DIR)/obj -o ../Vrsm_tb \
+	  $(FINAL_FILES) $(SIM_MODELS) $(FINAL_SRC)/tb/rsm_tb.sv > $(FINAL_SIM_DIR)/build.log 2>&1 || (tail -30 $(FINAL_SIM_DIR)/build.log; exit 1)
+
+final_sim: $(FINAL_SIM_DIR)/Vrsm_tb
+	@fail=0; for run in $(FINAL_RUNS); do \
+	  args=$${run//,/ }; \
+	  log=$(FINAL_SIM_DIR)/$${run//[+=,]/_}.log; \
+	  ./$(FINAL_SIM_DIR)/Vrsm_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  result=$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1); \
 	  echo "$$args: $${result:-no verdict}"; \
 	  grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || fail=1; \

@@ -1487,7 +1487,9 @@ def final_reserve(case):
     case.set_ue(6, reps=3, nb=12, start_sym=4, rnti=0x5006, prb_start=1, prb_num=5)
     case.set_ue(7, reps=2, nb=6, start_sym=1, rnti=0x5007)
     case.set_ue(8, reps=4, nb=10, start_sym=1, rnti=0x5008)
-    for slot, length in enumerate((1440, 1584, 1584, 900, 1920, 1000, 1584, 1584, 1584, 1584)):
+    case.set_ue(9, reps=5, nb=13, start_sym=3, rnti=0x5009)
+    for slot, length in enumerate((1440, 1584, 1584, 900, 1920, 1000, 1584, 1584, 1584, 1584,
+                                   1300)):
         case.codeword(slot, length)
     case.sync()
 
@@ -1579,13 +1581,15 @@ def final_reserve(case):
                     ended=n_abs == 83)
 
     # Ignore bits 39:10 with a period of 10, then run a period of 40 across the wrap
-    case.reserve(2, subframes=(13, 39), symbols=range(SYMBOLS))
+    case.reserve(2, subframes=(9, 13, 39), symbols=range(SYMBOLS))
     short = case.grant(2, 7, slot=8, start=93)
-    for n_abs in (93, 94, 99):
-        if n_abs == 99:
-            case.require(case.subframe(2, n_abs).beats == [], "ended timeline sends")
-            continue
+    for n_abs in (93, 94):
         case.expect(case.subframe(2, n_abs), short, state="sent", ended=n_abs == 94)
+    ninth = case.grant(2, 9, slot=10, start=98)
+    for n_abs, state, count in ((98, "sent", 1), (99, "reserved", 1), (100, "sent", 2),
+                                (101, "sent", 3), (102, "sent", 4), (103, "sent", 5)):
+        case.expect(case.subframe(2, n_abs), ninth, state=state, count=count,
+                    ended=count == 5)
     case.reserve(2, period=40, subframes=(39,), symbols=range(SYMBOLS))
     wrap = case.grant(2, 8, slot=9, start=10238)
     for n_abs, state, count in ((10238, "sent", 1), (10239, "reserved", 1), (0, "sent", 2),

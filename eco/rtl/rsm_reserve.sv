@@ -71,7 +71,7 @@ module rsm_reserve
   // and needs no enable.
   logic marked;
 
-  assign marked = cell_period ? cell_subframes[step_sf40] : cell_subframes[step_sf10];
+  assign marked = cell_period ? cell_subframes[step_sf40] : cell_subframes[{2'b00, step_sf10}];
 
   always_ff @(posedge clk) begin
     step_reserved <= marked & cell_full;

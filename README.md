@@ -60,11 +60,13 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make test` | the CI set: model self-check and case regeneration, the four-state reset simulation, lock, design, bench, coverage and mutant checks, the flow to placed timing, the early sign-off on the placed database and the floorplan check |
 | `make sim` | builds the testbench with Verilator and runs every run of `design.json` |
-| `make cases` | runs the reference model's self-check and regenerates `tests/cases/` |
+| `make cases` | runs the reference model's self-check and regenerates `tests/cases/` and the final revision's `tests/cases_final/` |
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make place_timing` | synthesis, floorplan, power grid, scan swap and placement, with placed timing at SS |
 | `make finish` | goes on with scan stitching, clock trees, routing, the ECO stage (`ECO=1` to edit), fill, the final netlist and GDS |
 | `make clock_check` | insertion delay, skew, port registers and TT clock-pin slew on the routed database |
+| `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
+| `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the own checks; it takes hours |
 

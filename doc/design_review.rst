@@ -252,3 +252,26 @@ Function check findings
        cycles earlier, which the interface allows, and stays a survivor.
        No test was added and the design is unchanged.
      - sign-off ``mutants``: 27 of 30 and 17 of 20 in control logic
+   * - F3
+     - The test set runs the four-state reset simulation in Icarus, but the
+       CI script did not install Icarus, so a machine without it failed the
+       set.
+     - minor
+     - The CI script installs every package whose tool is missing,
+       ``iverilog`` among them.
+     - CI
+   * - F5
+     - The same RTL and flow placed at +17.7 ps in a working build folder
+       and at +18.2 and +20.8 ps in two clean clones, at four threads. Two
+       more clones spread from +11.4 to +34.5 ps.
+     - moderate
+     - Synthesis numbered its internal nets in a different order on every
+       run: ``splitnets`` adds wires in the order of their memory
+       addresses, and ``rename -enumerate`` then numbers them in that order.
+       The nets' order in the database then steered global placement. A
+       ``sort`` ahead of the numbering makes the netlist repeat byte for
+       byte, and every later stage with it. Each stage now runs again on a
+       content stamp of its inputs, settings and tool versions, and Yosys
+       runs on the pinned thread count.
+     - two clones at two and four threads, in folders of different paths:
+       identical netlists, databases and placed slack (+17.8 ps)

@@ -42,7 +42,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* D
 repair_clock_inverters
 set clock_buffers $::env(CLOCK_BUFFERS)
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets {*}$::env(CLOCK_TREE_ARGS)
 set_propagated_clock [all_clocks]
 join_fence
 detailed_placement

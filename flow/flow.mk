@@ -59,18 +59,29 @@ place_timing: $(BUILD)/reports/place_timing.rpt
 STAMP = python3 scripts/stamp.py
 STAMPS = $(BUILD)/stamps
 SDC_FILES = $(FUNC_SDC) $(FLOW_SDC) /opt/signoff/sdc.tcl
+NLDM = $(PLATFORM_DIR)/lib/NLDM
+SS_VIEWS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+  $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_128x64.lib
+LAYOUTS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+# Remove the target of a failed recipe, because place_timing.rpt is written before the checks that fail the stage
+.DELETE_ON_ERROR:
 .PHONY: FORCE
 FORCE:
 
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) flow/synth.tcl -- TOP=$(TOP) RTL_INC="$(RTL_INC)" PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) flow/synth.tcl $(SS_VIEWS) -- TOP=$(TOP) RTL_INC="$(RTL_INC)" THREADS=$(THREADS) \
+	  YOSYS="$(YOSYS_VERSION)"
 
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/logs
-	$(FLOW_ENV) yosys -c flow/synth.tcl -q -l $(BUILD)/logs/synth.log
+	$(FLOW_ENV) YOSYS_MAX_THREADS=$(THREADS) yosys -c flow/synth.tcl -q -l $(BUILD)/logs/synth.log
 
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
-	@$(STAMP) $@ $(BUILD)/synth.v $(BUILD)/reset_sync.txt flow/setup.tcl flow/floorplan.tcl -- THREADS=$(THREADS) H=$(H) \
+	@$(STAMP) $@ $(BUILD)/synth.v $(BUILD)/reset_sync.txt flow/setup.tcl flow/floorplan.tcl $(SS_VIEWS) $(LAYOUTS) \
+	  $(PLATFORM_DIR)/openRoad/make_tracks.tcl -- OPENROAD="$(OPENROAD_VERSION)" TOP=$(TOP) THREADS=$(THREADS) H=$(H) \
 	  CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) PIN_CHANNEL=$(PIN_CHANNEL) PIN_PITCH=$(PIN_PITCH) \
 	  BUS_CHANNEL=$(BUS_CHANNEL) HUB_COLUMN=$(HUB_COLUMN) INGEST_STRIP=$(INGEST_STRIP) WINDOW_PATTERN="$(WINDOW_PATTERN)" \
 	  FENCE_DENSITY=$(FENCE_DENSITY) UTILIZATION=$(UTILIZATION) ROUTING_LAYERS=$(ROUTING_LAYERS) CLOCK_PIN_X=$(CLOCK_PIN_X)
@@ -79,27 +90,30 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
 
 $(STAMPS)/pdn: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan.odb flow/setup.tcl flow/pdn.tcl -- THREADS=$(THREADS)
+	@$(STAMP) $@ $(BUILD)/floorplan.odb flow/setup.tcl flow/pdn.tcl $(SS_VIEWS) -- OPENROAD="$(OPENROAD_VERSION)" \
+	  THREADS=$(THREADS) MACRO_HALO=$(MACRO_HALO)
 
 $(BUILD)/pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
 
 $(STAMPS)/scan: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/pdn.odb flow/setup.tcl flow/scan.tcl -- THREADS=$(THREADS)
+	@$(STAMP) $@ $(BUILD)/pdn.odb $(BUILD)/reset_sync.txt flow/setup.tcl flow/scan.tcl $(SS_VIEWS) -- \
+	  OPENROAD="$(OPENROAD_VERSION)" THREADS=$(THREADS)
 
 $(BUILD)/scan.odb: $(STAMPS)/scan
 	$(OPENROAD) -log $(BUILD)/logs/scan.log flow/scan.tcl
 
 $(STAMPS)/place: $(BUILD)/scan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/scan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl -- THREADS=$(THREADS) \
+	@$(STAMP) $@ $(BUILD)/scan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl $(SS_VIEWS) $(PLATFORM_DIR)/setRC.tcl -- \
+	  OPENROAD="$(OPENROAD_VERSION)" THREADS=$(THREADS) \
 	  PLACE_DENSITY=$(PLACE_DENSITY) ROUTING_LAYERS=$(ROUTING_LAYERS)
 
 $(BUILD)/placed.odb: $(STAMPS)/place
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 
 $(STAMPS)/place_timing: $(BUILD)/placed.odb FORCE
-	@$(STAMP) $@ $(BUILD)/placed.odb $(SDC_FILES) flow/setup.tcl flow/place_timing.tcl flow/layout_image.py -- \
-	  THREADS=$(THREADS)
+	@$(STAMP) $@ $(BUILD)/placed.odb $(SDC_FILES) flow/setup.tcl flow/place_timing.tcl flow/layout_image.py $(SS_VIEWS) \
+	  $(LAYOUTS) $(PLATFORM_DIR)/setRC.tcl -- OPENROAD="$(OPENROAD_VERSION)" THREADS=$(THREADS) ROUTING_LAYERS=$(ROUTING_LAYERS)
 
 $(BUILD)/reports/place_timing.rpt: $(STAMPS)/place_timing
 	$(OPENROAD) -log $(BUILD)/logs/place_timing.log flow/place_timing.tcl
@@ -107,6 +121,8 @@ $(BUILD)/reports/place_timing.rpt: $(STAMPS)/place_timing
 # Clock tree settings
 CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 SRAM_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
+# Further options of the tree builder
+CLOCK_TREE_ARGS ?=
 SRAM_CLOCK_OFFSET ?= 40
 SETUP_MARGIN ?= 40
 HOLD_MARGIN ?= 25
@@ -129,7 +145,7 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 
-FLOW_ENV += CLOCK_BUFFERS="$(CLOCK_BUFFERS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
+FLOW_ENV += CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) PORT_SPREAD=$(PORT_SPREAD) PORT_TARGET=$(PORT_TARGET) CONTINUE_ON_SPREAD=$(CONTINUE_ON_SPREAD) ROUTE_ADJUST_M2=$(ROUTE_ADJUST_M2) \
   ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_GLOBAL_ONLY=$(ROUTE_GLOBAL_ONLY) ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
 
@@ -149,7 +165,7 @@ $(BUILD)/stitched.odb: $(STAMPS)/stitch
 
 $(STAMPS)/cts: $(BUILD)/stitched.odb FORCE
 	@$(STAMP) $@ $(BUILD)/stitched.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl -- THREADS=$(THREADS) \
-	  CLOCK_BUFFERS="$(CLOCK_BUFFERS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
+	  CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
 	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) PORT_SPREAD=$(PORT_SPREAD) PORT_TARGET=$(PORT_TARGET) \
 	  CONTINUE_ON_SPREAD=$(CONTINUE_ON_SPREAD)
 

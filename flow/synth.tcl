@@ -91,6 +91,8 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
 # Record module paths before flattening
+# Sort first, because splitnets adds its wires in pointer order, and numbering in that order gives other names on every run.
+sort
 yosys rename -enumerate
 set module_of {}
 foreach name [split [tee -q -s result.string select -list-mod *] "\n"] {

@@ -218,8 +218,8 @@ Own findings
        never contend in practice; bank arbitration stays round-robin.
      - ``test=workload`` (``symbol_cycles`` = 18 with slots of one bank)
 
-Function check findings
------------------------
+Findings after the first whole run
+----------------------------------
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,15 @@ OP_IDLE = 0x04
 OP_RESET_CORE = 0x05
 OP_RESET_CODER = 0x06
 OP_MARK = 0x07
+OP_RESET_EDGE = 0x08
 OP_END = 0xFF
+
+# Reset and port of a reset edge
+EDGE_CORE = 1
+EDGE_CODER = 2
+EDGE_CMD = 1
+EDGE_CW = 2
+EDGE_RE = 3
 
 FLAG_LAST = 0x1
 FLAG_CUT = 0x2
@@ -252,6 +260,26 @@ class Case:
                          "bench could pass the interrupted codeword before the reset")
         self.stimulus.append((OP_RESET_CODER, 0, mode | (length << 8)))
         self.model.reset_coder(mode == 1)
+        self.cycles += length + 20
+
+    def reset_edge(self, reset, port, length=6):
+        # The bench asserts the reset in a cycle in which the port moves a word. A command
+        # or codeword edge takes the next record's word, which must start a packet or codeword.
+        self.require(length >= 4, "reset edge shorter than 4 cycles")
+        self.require((reset, port) != (EDGE_CORE, EDGE_RE), "core reset on the RE bus is the cut reset")
+        self.require(not self.model.pending, "reset edge with codewords in flight")
+        if reset == EDGE_CORE:
+            self.require(self.running_cell is None, "core reset edge while a subframe may run")
+        if port == EDGE_RE:
+            self.require(self.running_cell is not None and self.running_beats >= 36,
+                         "RE bus edge without a subframe in flight")
+        self.stimulus.append((OP_RESET_EDGE, 0, reset | (port << 8) | (length << 16)))
+        if reset == EDGE_CORE:
+            self.model.reset_core()
+            self.running_cell = None
+        else:
+            self.model.reset_coder(False)
+        self.group_start = None
         self.cycles += length + 20
 
     def end(self):
@@ -859,7 +887,32 @@ def reset_core(case):
     result = case.subframe(0, 409)
     case.expect(result, half, state="sent", ended=True)
     case.expect(result, behind, state="sent", ended=True)
+    core_edges(case)
     case.end()
+
+
+def core_edges(case):
+    # Reset the core in the cycle of a codeword header, which lands after release
+    case.set_ue(57, reps=4, nb=10, start_sym=3, rnti=0x0507)
+    case.reset_edge(EDGE_CORE, EDGE_CW)
+    case.codeword(14, 1296)
+    case.sync()
+    case.set_cell(0, cell_id=25, blk_len=1)
+    landed = case.grant(0, 57, slot=14, start=420)
+    result = case.subframe(0, 420)
+    case.expect(result, landed, state="sent")
+
+    # Reset the core in the cycle of a CELL word, offered again from the first cycle after release
+    case.set_ue(58, reps=2, nb=13, qam16=1, start_sym=2, rnti=0x0508, prb_start=2, prb_num=4)
+    case.reset_edge(EDGE_CORE, EDGE_CMD)
+    case.set_cell(0, cell_id=26, hop_offset=4, blk_len=1)
+    case.codeword(15, 1920)
+    case.sync()
+    fresh = case.grant(0, 58, slot=15, start=421)
+    case.require(fresh == 0, "window not empty after the reset edge")
+    for n_abs in (421, 422):
+        result = case.subframe(0, n_abs)
+        case.expect(result, fresh, state="sent", ended=n_abs == 422)
 
 
 def reset_coder(case):
@@ -966,7 +1019,26 @@ def reset_coder(case):
     result = case.subframe(3, 611)
     case.expect(result, reused, state="sent")
     case.expect(result, behind, state="sent", ended=True)
+    coder_edges(case)
     case.end()
+
+
+def coder_edges(case):
+    # Reset the coder in the cycle of a codeword header, which lands after release
+    case.set_ue(75, reps=2, nb=1, start_sym=1, rnti=0x0615, prb_start=1, prb_num=4)
+    case.reset_edge(EDGE_CODER, EDGE_CW)
+    case.codeword(31, 1056)
+    case.sync()
+    landed = case.grant(3, 75, slot=31, start=620)
+    result = case.subframe(3, 620)
+    case.expect(result, landed, state="sent")
+
+    # Reset the coder in the cycle of a beat and of a CELL word, which both go on
+    case.reset_edge(EDGE_CODER, EDGE_RE)
+    case.reset_edge(EDGE_CODER, EDGE_CMD)
+    case.set_cell(3, cell_id=7, blk_len=1)
+    result = case.subframe(3, 621)
+    case.expect(result, landed, state="sent", ended=True)
 
 
 def scramble(case):

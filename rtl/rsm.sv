@@ -36,6 +36,8 @@ module rsm
   logic core_port_rst_n;
   logic coder_rst_n;
   logic coder_port_rst_n;
+  logic core_coder_rst_n;
+  logic core_coder_port_rst_n;
 
   rsm_reset_sync u_core_rst (
     .clk(clk_core),
@@ -53,6 +55,15 @@ module rsm
     .port_rst_n(coder_port_rst_n)
   );
 
+  // core reset on the coder clock, for cw_ready alone
+  rsm_reset_sync u_core_coder_rst (
+    .clk(clk_coder),
+    .rst_in_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_n(core_coder_rst_n),
+    .port_rst_n(core_coder_port_rst_n)
+  );
+
   // codeword input
   logic fifo_valid;
   fifo_word_t fifo_word;
@@ -63,13 +74,13 @@ module rsm
     .clk_coder(clk_coder),
     .coder_rst_n(coder_rst_n),
     .coder_port_rst_n(coder_port_rst_n),
+    .core_port_rst_n(core_coder_port_rst_n),
     .cw_valid(cw_valid),
     .cw_data(cw_data),
     .cw_last(cw_last),
     .cw_ready(cw_ready),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
-    .core_port_rst_n(core_port_rst_n),
     .fifo_valid(fifo_valid),
     .fifo_word(fifo_word),
     .fifo_ready(fifo_ready),

@@ -53,62 +53,78 @@ module rsm_cmd_ingest (
 
   state_t state;
 
-  // input queue of two words, so that cmd_ready comes from a register
-  logic [1:0][64:0] queue;
+  // pin registers and input queue
+  localparam int QUEUE_WORDS = 3;
+
+  logic port_valid;
+  logic [63:0] port_data;
+  logic port_last;
+  logic ready_seen;
+  logic [QUEUE_WORDS-1:0][64:0] queue;
   logic [1:0] queue_count;
+  logic [1:0] queue_next;
+  logic [1:0] write_index;
   logic ready_q;
-  logic push_first;
-  logic subframe_hold;
-  logic subframe_hold_next;
+  logic packet_start;
+  logic [1:0] subframes_open;
+  logic [1:0] subframes_next;
+  logic subframe_push;
   logic push;
   logic pop;
   logic [63:0] word;
   logic word_last;
   logic have_word;
 
-  // Take words on the registered ready, so that the raw reset reaches no
-  // register. A word taken in the cycles before the synchronized reset acts
-  // is cleared with the queue, and L2 saw cmd_ready low and keeps it.
-  assign push = cmd_valid & ready_q;
+  // take the command port in plain flops
+  always_ff @(posedge clk) begin
+    port_valid <= cmd_valid;
+    port_data <= cmd_data;
+    port_last <= cmd_last;
+    ready_seen <= cmd_ready;
+  end
+
+  // A word moved when valid met the ready that L2 saw, reset gate included
+  assign push = port_valid & ready_seen;
   assign have_word = queue_count != 2'd0;
   assign word = queue[0][63:0];
   assign word_last = queue[0][64];
   assign cmd_ready = ready_q & rst_async_n;
 
-  // Close the port behind a SUBFRAME word until its subframe has left the
-  // RE bus, so that no later packet is taken while it is being sent.
-  assign subframe_hold_next = (subframe_hold & !step_done) | (push & push_first & (cmd_data[63:60] == TYPE_SUBFRAME));
+  // Count the SUBFRAME words taken whose subframe has not left the RE bus. The port closes behind each,
+  // one word late because the type is seen only at the pin register, so up to two can be open.
+  assign subframe_push = push & packet_start & (port_data[63:60] == TYPE_SUBFRAME);
+  assign subframes_next = subframes_open + {1'b0, subframe_push} - {1'b0, step_done};
+
+  // Keep a credit for the word that can arrive at this edge, because ready acts a cycle late
+  assign queue_next = queue_count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
       ready_q <= 1'b0;
-      push_first <= 1'b1;
-      subframe_hold <= 1'b0;
+      packet_start <= 1'b1;
+      subframes_open <= 2'd0;
     end else begin
-      case ({push, pop})
-        2'b10: queue_count <= queue_count + 2'd1;
-        2'b01: queue_count <= queue_count - 2'd1;
-        default: queue_count <= queue_count;
-      endcase
+      queue_count <= queue_next;
       if (push) begin
-        push_first <= cmd_last;
+        packet_start <= port_last;
       end
-      subframe_hold <= subframe_hold_next;
-      ready_q <= ((queue_count + {1'b0, push} - {1'b0, pop}) < 2'd2) & !subframe_hold_next;
+      subframes_open <= subframes_next;
+      ready_q <= (3'(queue_next) + 3'(ready_q) < 3'(QUEUE_WORDS)) & (subframes_next == 2'd0);
     end
   end
 
+  // shift on pop, write behind the last word kept
+  assign write_index = queue_count - {1'b0, pop};
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      queue[0] <= queue[1];
+      for (int i = 0; i < QUEUE_WORDS - 1; i++) begin
+        queue[i] <= queue[i+1];
+      end
     end
     if (push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
-        queue[0] <= {cmd_last, cmd_data};
-      end else begin
-        queue[1] <= {cmd_last, cmd_data};
-      end
+      queue[write_index] <= {port_last, port_data};
     end
   end
 

@@ -5,6 +5,7 @@ module rsm_cw_fifo
   input  logic clk_coder,
   input  logic coder_rst_n,
   input  logic coder_port_rst_n,
+  input  logic core_port_rst_n,
   input  logic cw_valid,
   input  logic [63:0] cw_data,
   input  logic cw_last,
@@ -12,7 +13,6 @@ module rsm_cw_fifo
 
   input  logic clk_core,
   input  logic core_rst_n,
-  input  logic core_port_rst_n,
   output logic fifo_valid,
   output fifo_word_t fifo_word,
   input  logic fifo_ready,
@@ -49,12 +49,26 @@ module rsm_cw_fifo
 
   logic rd_running_coder;
   logic [PTR_BITS-1:0] rd_gray_coder;
-  logic full;
+  logic [PTR_BITS-1:0] fill;
+  logic port_valid;
+  logic [63:0] port_data;
+  logic port_last;
+  logic ready_seen;
+  logic ready_q;
+  logic core_restart;
   logic accept;
   logic store_word;
   logic in_codeword;
   logic dropping;
   fifo_word_t word_in;
+
+  // take the codeword port in plain flops
+  always_ff @(posedge clk_coder) begin
+    port_valid <= cw_valid;
+    port_data <= cw_data;
+    port_last <= cw_last;
+    ready_seen <= cw_ready;
+  end
 
   // This synchronizer has no reset. The write side must see the read side
   // stop before it clears its pointer, and its own reset must not fake that.
@@ -83,10 +97,32 @@ module rsm_cw_fifo
     end
   end
 
+  // The core reset reaches this side through its own synchronizer, which can release before the stopped
+  // read side shows here. Hold the port closed until the stop has been seen, so that the tail of a cut
+  // codeword is dropped and no new header is flushed.
+  always_ff @(posedge clk_coder) begin
+    if (!core_port_rst_n) begin
+      core_restart <= 1'b1;
+    end else if (!rd_running_coder) begin
+      core_restart <= 1'b0;
+    end
+  end
+
+  // Keep a credit for the word in the pin register and the one that can arrive at this edge
+  assign fill = wr_ptr - from_gray(rd_gray_coder);
+
+  always_ff @(posedge clk_coder) begin
+    if (!coder_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= wr_running & rd_running_coder & !core_restart
+                 & ((PTR_BITS + 1)'(fill) + (PTR_BITS + 1)'(accept) + (PTR_BITS + 1)'(ready_q) < (PTR_BITS + 1)'(DEPTH));
+    end
+  end
+
   // port handshake
-  assign full = wr_gray == {~rd_gray_coder[PTR_BITS-1:PTR_BITS-2], rd_gray_coder[PTR_BITS-3:0]};
-  assign cw_ready = coder_port_rst_n & core_port_rst_n & wr_running & rd_running_coder & !full;
-  assign accept = cw_valid & cw_ready;
+  assign cw_ready = ready_q & coder_port_rst_n & core_port_rst_n;
+  assign accept = port_valid & ready_seen;
   assign store_word = accept & !dropping;
 
   // track codeword framing
@@ -94,7 +130,7 @@ module rsm_cw_fifo
     if (!coder_rst_n) begin
       in_codeword <= 1'b0;
     end else if (accept) begin
-      in_codeword <= !cw_last;
+      in_codeword <= !port_last;
     end
   end
 
@@ -102,7 +138,7 @@ module rsm_cw_fifo
   always_ff @(posedge clk_coder) begin
     if (!coder_rst_n) begin
       dropping <= 1'b0;
-    end else if (accept && cw_last) begin
+    end else if (accept && port_last) begin
       dropping <= 1'b0;
     end else if (in_codeword && !rd_running_coder) begin
       dropping <= 1'b1;
@@ -125,8 +161,8 @@ module rsm_cw_fifo
 
   // storage entries
   assign word_in.header = !in_codeword;
-  assign word_in.last = cw_last;
-  assign word_in.data = cw_data;
+  assign word_in.last = port_last;
+  assign word_in.data = port_data;
 
   // The entry gates leave the reset out of their enables. The read side can
   // still take words for a few cycles after a coder reset asserts, and those

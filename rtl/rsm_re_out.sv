@@ -26,15 +26,16 @@ module rsm_re_out
   logic accept;
   logic out_free;
 
-  // Gate the registered valid with the asynchronously asserting reset so that no beat is offered from the first edge of a reset.
+  // Gate the registered valid with the port reset, which asserts without a clock edge
   assign re_valid = out_valid & rst_async_n;
 
   assign beat_ready = !skid_valid;
   assign idle = !out_valid & !skid_valid;
   assign accept = beat_valid & !skid_valid;
-  // Advance on the registered valid, so that the raw reset reaches no
-  // register. A beat that leaves in the cycles before the synchronized reset
-  // acts belongs to a narrowband-symbol that the reset cuts anyway.
+  // Advance on the registered valid and re_ready alone, so that the port
+  // reset reaches no register. A beat that leaves in the cycle before the
+  // register reset acts belongs to a narrowband-symbol that the reset cuts
+  // anyway.
   assign out_free = !out_valid | (out_valid & re_ready);
 
   // valid flags
@@ -50,22 +51,20 @@ module rsm_re_out
     end
   end
 
-  // output register, refilled from the skid register first
+  // Load the output register on out_free alone and the skid register
+  // whenever it is empty, so that re_ready passes one gate and the load
+  // multiplexer. re_data can change while re_valid is low.
   always_ff @(posedge clk) begin
-    if (out_free && skid_valid) begin
-      re_data <= skid_data;
-      re_last <= skid_last;
-      re_tag <= skid_tag;
-    end else if (out_free && accept) begin
-      re_data <= beat_data;
-      re_last <= beat_last;
-      re_tag <= beat_tag;
+    if (out_free) begin
+      re_data <= skid_valid ? skid_data : beat_data;
+      re_last <= skid_valid ? skid_last : beat_last;
+      re_tag <= skid_valid ? skid_tag : beat_tag;
     end
   end
 
   // skid register
   always_ff @(posedge clk) begin
-    if (!out_free && accept) begin
+    if (!skid_valid) begin
       skid_data <= beat_data;
       skid_last <= beat_last;
       skid_tag <= beat_tag;

@@ -9,9 +9,10 @@ module rsm_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic tree;
 
-  // shift in ones after release
-  always_ff @(posedge clk) begin
+  // clear at once, shift in ones after release
+  always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
@@ -21,10 +22,13 @@ module rsm_reset_sync (
     end
   end
 
-  assign rst_n = scan_mode | stage2;
+  // The register tree takes its reset from a plain flop one cycle behind the ports. A word that a port
+  // accepted just before the reset is still passed on, and the wide fanout starts at a full-cycle path.
+  always_ff @(posedge clk) begin
+    tree <= stage2;
+  end
 
-  // The raw reset gates the port output so that ready and valid fall without
-  // waiting for a clock edge. Release still comes from the second stage.
-  assign port_rst_n = scan_mode | (stage2 & rst_in_n);
+  assign port_rst_n = scan_mode | stage2;
+  assign rst_n = scan_mode | tree;
 
 endmodule

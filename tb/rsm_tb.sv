@@ -21,6 +21,7 @@ module rsm_tb;
   localparam logic [7:0] OP_RESET_CORE = 8'h05;
   localparam logic [7:0] OP_RESET_CODER = 8'h06;
   localparam logic [7:0] OP_MARK = 8'h07;
+  localparam logic [7:0] OP_RESET_EDGE = 8'h08;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int FLAG_LAST = 0;
@@ -239,6 +240,8 @@ module rsm_tb;
   bit cut_filter_valid = 1'b0;
   logic [16:0] cut_filter_key = '0;
   bit subframe_open = 1'b0;
+  bit subframe_spare = 1'b0;
+  bit spare_taken = 1'b0;
   logic [16:0] subframe_key = '0;
 
   // Packet framing
@@ -280,6 +283,8 @@ module rsm_tb;
     rst_core_n = 1'b0;
     core_reset_marked = marked;
     subframe_open = 1'b0;
+    subframe_spare = 1'b0;
+    spare_taken = 1'b0;
     packet_start = 1'b1;
     cmd_valid = 1'b0;
     core_resets_applied++;
@@ -293,16 +298,40 @@ module rsm_tb;
   // Check that the packet after a SUBFRAME waited for the last beat of that subframe
   function automatic void check_subframe_sent(input int index);
     logic [191:0] record;
+    bit sending;
 
     if (!subframe_open)
       return;
-    subframe_open = 1'b0;
     record = expect_list[expect_index];
-    if (expect_index < expect_count && !record[160 + FLAG_CUT]
-        && {record[157:155], record[150:137]} == subframe_key)
+    sending = expect_index < expect_count && !record[160 + FLAG_CUT]
+              && {record[157:155], record[150:137]} == subframe_key;
+
+    // One word can follow a SUBFRAME word before the port closes
+    if (sending && subframe_spare) begin
+      subframe_spare = 1'b0;
+      spare_taken = 1'b1;
+      return;
+    end
+    subframe_open = 1'b0;
+    subframe_spare = 1'b0;
+    spare_taken = 1'b0;
+    if (sending)
       report_error($sformatf("command record %0d accepted before subframe %0d/%0d was sent",
                              index, subframe_key[16:14], subframe_key[13:0]));
   endfunction
+
+  // Hold a record that relies on the subframe having been sent until cmd_ready rises again,
+  // because the word taken early behind a SUBFRAME does not mark its end
+  task automatic settle_spare(input int index);
+    if (!spare_taken)
+      return;
+    start_wait($sformatf("record %0d: cmd_ready not high again after subframe %0d/%0d", index,
+                         subframe_key[16:14], subframe_key[13:0]));
+    while (!cmd_ready)
+      core_tick();
+    waiting = 1'b0;
+    check_subframe_sent(index);
+  endtask
 
   // Send one command word and return 1 when a mid-traffic core reset fired instead.
   // Only the first word of a packet carries a type, because later words of an unknown or
@@ -345,6 +374,7 @@ module rsm_tb;
           packets_sent++;
           if (packet_is_subframe) begin
             subframe_open = 1'b1;
+            subframe_spare = first_word && !spare_taken;
             subframe_key = packet_key;
             subframes_sent++;
             progress($sformatf("[%0d] %s: subframe %0d/%0d, %0d packets sent, %0d beats checked",
@@ -369,6 +399,12 @@ module rsm_tb;
     for (int index = 0; index <= stim_count; index++) begin
       opcode = stim[index][79:72];
       data = stim[index][63:0];
+      // A cut reset waits for its own beat instead
+      if (opcode != OP_CMD && opcode != OP_IDLE && opcode != OP_MARK
+          && !(opcode == OP_RESET_CORE && data[7:0] == 8'd1))
+        settle_spare(index);
+      if (opcode == OP_END)
+        check_reset_edges();
 
       case (opcode)
         OP_CMD: begin
@@ -442,6 +478,10 @@ module rsm_tb;
           waiting = 1'b0;
           draining = 1'b1;
           wait_core_cycles(DRAIN_CYCLES);
+        end
+
+        OP_RESET_EDGE: begin
+          arm_reset_edge(index, data);
         end
 
         default: fail($sformatf("unknown opcode %h at record %0d", opcode, index));
@@ -754,6 +794,126 @@ module rsm_tb;
       held_tag = re_tag;
       held_last = re_last;
     end
+  end
+
+  // Reset edges
+  //
+  // A reset edge asserts the core or coder reset in a cycle in which a port moves a word: the
+  // command word or codeword header of the next record, or a beat of the running subframe. The
+  // reset drops before the edge, so the ports of its domain must refuse the word, and the ports
+  // of the other domain must take it. The refused word stays offered through the reset and from
+  // the first cycle after release.
+
+  localparam int EDGE_CORE = 1;
+  localparam int EDGE_CODER = 2;
+  localparam int EDGE_CMD = 1;
+  localparam int EDGE_CW = 2;
+  localparam int EDGE_RE = 3;
+  localparam real EDGE_PROBE_NS = 0.05;
+
+  bit edge_armed = 1'b0;
+  bit edge_done = 1'b1;
+  int edge_reset = 0;
+  int edge_port = 0;
+  int edge_cycles = 0;
+  int edge_record = 0;
+  int edges_fired = 0;
+
+  function automatic string edge_name();
+    return $sformatf("%s reset at a %s transfer", edge_reset == EDGE_CORE ? "core" : "coder",
+                     edge_port == EDGE_CMD ? "command" : edge_port == EDGE_CW ? "codeword" : "RE bus");
+  endfunction
+
+  // Arm the edge, and wait for it when no later record can bring its transfer
+  task automatic arm_reset_edge(input int index, input logic [63:0] data);
+    edge_reset = int'(data[7:0]);
+    edge_port = int'(data[15:8]);
+    edge_cycles = int'(data[31:16]);
+    edge_record = index;
+    if (edge_reset < EDGE_CORE || edge_reset > EDGE_CODER || edge_port < EDGE_CMD || edge_port > EDGE_RE
+        || (edge_reset == EDGE_CORE && edge_port == EDGE_RE) || edge_cycles < 4) begin
+      fail($sformatf("bad reset edge %h at record %0d", data, index));
+      return;
+    end
+    edge_armed = 1'b1;
+    edge_done = 1'b0;
+    progress($sformatf("[%0d] armed %s for %0d cycles", cycle, edge_name(), edge_cycles));
+    if (edge_port == EDGE_RE) begin
+      start_wait($sformatf("reset edge at record %0d: no beat", index));
+      while (!edge_done)
+        core_tick();
+      waiting = 1'b0;
+    end
+  endtask
+
+  task automatic check_reset_edges();
+    if (edge_armed)
+      fail($sformatf("reset edge of record %0d never met its transfer", edge_record));
+    else if (edges_fired != 0)
+      progress($sformatf("%0d reset edges applied", edges_fired));
+  endtask
+
+  // Assert the reset, check the ports without a clock edge, hold and release
+  task automatic fire_reset_edge();
+    bit cmd_moves;
+    bit re_moves;
+
+    edge_armed = 1'b0;
+    edges_fired++;
+    cmd_moves = cmd_valid && cmd_ready;
+    re_moves = re_valid && re_ready;
+    progress($sformatf("[%0d] %s", cycle, edge_name()));
+
+    if (edge_reset == EDGE_CORE) begin
+      rst_core_n = 1'b0;
+      core_reset_marked = 1'b0;
+      subframe_open = 1'b0;
+      subframe_spare = 1'b0;
+      spare_taken = 1'b0;
+      packet_start = 1'b1;
+      core_resets_applied++;
+      #(EDGE_PROBE_NS);
+      if (cmd_ready || re_valid || cw_ready)
+        report_error($sformatf("core reset edge: cmd_ready %b re_valid %b cw_ready %b without a clock edge",
+                               cmd_ready, re_valid, cw_ready));
+      repeat (edge_cycles) @(posedge clk_core);
+      #(DRIVE_DELAY_NS);
+      rst_core_n = 1'b1;
+    end else begin
+      rst_coder_n = 1'b0;
+      #(EDGE_PROBE_NS);
+      if (cw_ready)
+        report_error("coder reset edge: cw_ready high without a clock edge");
+
+      // The core ports must move their word at the next core edge
+      if (edge_port != EDGE_CW) begin
+        @(posedge clk_core);
+        if (edge_port == EDGE_CMD && !(cmd_moves && cmd_valid && cmd_ready))
+          report_error("coder reset edge: command word refused");
+        if (edge_port == EDGE_RE && !(re_moves && re_valid && re_ready))
+          report_error("coder reset edge: beat refused");
+      end
+      repeat (edge_cycles) @(posedge clk_coder);
+      #(DRIVE_DELAY_NS);
+      rst_coder_n = 1'b1;
+    end
+    edge_done = 1'b1;
+  endtask
+
+  // Fire once the port offers a word that would move at the next edge
+  // Look after the drivers have moved, since the record that arms the edge can offer its word
+  // in the same cycle
+  always @(posedge clk_core) begin
+    #(2.0 * DRIVE_DELAY_NS);
+    if (edge_armed && edge_port != EDGE_CW
+        && (edge_port == EDGE_CMD ? cmd_valid && cmd_ready : re_valid && re_ready))
+      fire_reset_edge();
+  end
+
+  always @(posedge clk_coder) begin
+    #(2.0 * DRIVE_DELAY_NS);
+    if (edge_armed && edge_port == EDGE_CW && cw_valid && cw_ready)
+      fire_reset_edge();
   end
 
 endmodule

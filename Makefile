@@ -93,6 +93,8 @@ test:
 	  tail -4 $(CI_OUT)/early.log; \
 	  echo "floorplan check"; \
 	  python3 scripts/check_floorplan.py build/rsm/placed.def build/rsm/reports/floorplan.json || status=1; \
+	  echo "port register check"; \
+	  python3 scripts/check_ports.py build/rsm/synth.v || status=1; \
 	fi; \
 	wait $$function_pid || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|fail |figures' $(CI_OUT)/function.log; \

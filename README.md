@@ -58,7 +58,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: model self-check and case regeneration, the four-state reset simulation, lock, design, bench, coverage and mutant checks, the flow to placed timing, the early sign-off on the placed database and the floorplan check |
+| `make test` | the CI set: model self-check and case regeneration, the four-state reset simulation, lock, design, bench, coverage and mutant checks, the flow to placed timing, the early sign-off on the placed database, the floorplan check and the port register check on the synthesized netlist |
 | `make sim` | builds the testbench with Verilator and runs every run of `design.json` |
 | `make cases` | runs the reference model's self-check and regenerates `tests/cases/` |
 | `make xcheck` | the four-state reset simulation in Icarus |

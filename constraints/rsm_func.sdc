@@ -65,13 +65,13 @@ set_output_delay {*}$outside -max [expr {0.4 * 1356.337}] [get_ports scan_out[15
 set_output_delay {*}$outside -min 0 [get_ports scan_out[15]]
 
 # Resets
-# Give each reset a zero input delay on its own clock, only so that its synchronizer input is a clocked endpoint, and
-# bound every path from it instead. The reset is asserted without a clock, and the raw reset also gates cmd_ready,
-# cw_ready and re_valid, so an input delay of 40% of the period would leave that path no time within the bound.
+# Each reset reaches only the clear pins of its synchronizers. A zero input delay on its own clock times the release
+# against recovery at those pins. rst_core_n also clears the synchronizer on clk_coder, which the bound of the FIFO
+# crossing below covers.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_coder 0 [get_ports rst_coder_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_coder_n}]
-# The synchronizers take the release, so no hold check applies at the reset pins.
+# No removal check at the clear pins, because the second stage holds its zero for a cycle whatever the first stage
+# does at release.
 set_false_path -hold -from [get_ports {rst_core_n rst_coder_n}]
 
 # Codeword FIFO crossing

@@ -35,17 +35,10 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement, so the RTL only declares the ports"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_coder_n", "u_core_rst.stage2_reg"]
-to = ["cw_ready", "u_cw_fifo.*"]
-modes = ["func"]
-reason = "cw_ready is gated by both resets as they assert, so no codeword word is taken from the first edge of either reset. The write side takes words on that same handshake, which keeps the coder and the FIFO in step on every word, and the synchronized resets clear the write side two cycles later."
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_coder_n"]
 modes = ["func"]
-reason = "each reset is released through its own two-stage reset synchronizer"
+reason = "each reset clears its two-stage synchronizers asynchronously and is released through them; rst_core_n has a second synchronizer on clk_coder for cw_ready"
 
 [[crossing]]
 scheme = "synchroniser"

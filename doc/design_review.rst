@@ -216,3 +216,45 @@ Own findings
        narrowband-symbol (at most six words) within six cycles, so lanes
        never contend in practice; bank arbitration stays round-robin.
      - ``test=workload`` (``symbol_cycles`` = 18 with slots of one bank)
+
+Sign-off findings
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The raw resets gated ``cmd_ready``, ``cw_ready`` and ``re_valid`` and
+       reached the codeword FIFO's write side through the handshake, an
+       unsynchronized path that sign-off took on its written reason alone
+       (crossing scheme ``other``) and that needed a bound of its own in the
+       constraints.
+     - moderate
+     - The synchronizer stages clear asynchronously and release on the
+       clock, a third synchronizer carries ``rst_core_n`` to ``clk_coder``,
+       and the ports are gated only by the synchronized resets. The raw
+       resets reach nothing but the synchronizers, so the ``other`` crossing
+       and the reset bound are removed.
+     - ``test=reset_core`` and ``test=reset_coder``: each reset in the cycle
+       of a command word, a codeword header and a beat, the word offered
+       again from the first cycle after release; sign-off ``crossings``;
+       ``scripts/check_ports.py``
+   * - F3
+     - The worst setup path of r13 (-16.4 ps at SS) ran from ``cmd_valid``
+       through the queue's write logic into ``u_ingest.queue[25]_reg``,
+       although every port was to have its first register at the pin.
+       ``cw_valid`` and ``cw_last`` also passed logic before the FIFO.
+     - serious
+     - The command and codeword inputs go into plain flops at the pin. The
+       command queue holds three words and the FIFO closes at 14 words, for
+       the word in flight. One word can be accepted behind a SUBFRAME word
+       and waits for the subframe. ``re_ready`` only opens the output
+       register's load.
+     - every run (bench check on the packet after a SUBFRAME);
+       ``scripts/check_ports.py`` in ``make test``

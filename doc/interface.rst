@@ -42,6 +42,12 @@ of its clock at which both valid and ready are high. A source must hold valid
 and its data until the word moves. ``cmd_ready``, ``cw_ready`` and
 ``re_valid`` can change in any cycle.
 
+Every data and valid input goes straight into a register at the pin, and
+every output comes from a register. ``cmd_ready``, ``cw_ready`` and
+``re_valid`` pass only the gate of their reset (see `Resets`_), and
+``re_ready`` only opens the load of the RE output register. ``re_data``, ``re_last`` and ``re_tag`` are
+defined only while ``re_valid`` is high and can change while it is low.
+
 Numbering
 ---------
 
@@ -143,6 +149,14 @@ stream therefore never carries two subframes of output at once, and every
 packet after a SUBFRAME sees the state at the end of that subframe. A
 subframe of a full list takes a few thousand cycles with ``re_ready`` held
 high, far less than the 983,040 cycles of a real subframe.
+
+The port sees the type of a word only one cycle after taking it, so exactly
+one more word can be accepted behind the first word of a SUBFRAME packet.
+That word waits in the input queue and is processed after the subframe, like
+any later packet. If it is itself a SUBFRAME, the port stays closed until
+both subframes have been sent. The second word after a SUBFRAME word is never
+accepted before the subframe has been sent, and ``cmd_ready`` rising again
+after the extra word tells you that it has.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -265,8 +279,9 @@ therefore waits, unbound and sending nothing, until the old timeline ends and
 a new codeword for the slot is complete.
 
 Codeword words pass an asynchronous FIFO of 16 words. Bank reads win over
-bank writes, so a write can wait some cycles and ``cw_ready`` falls when the
-FIFO is full. A codeword is complete at the core, at the latest, 100
+bank writes, so a write can wait some cycles and the FIFO can fill.
+``cw_ready`` falls once 14 words are held, because two more words can be on
+their way in when it falls. A codeword is complete at the core, at the latest, 100
 ``clk_core`` cycles after its last word was accepted at ``cw_ready``, unless it
 waits for a bound slot.
 
@@ -381,8 +396,11 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously in its own
 domain. No port accepts or offers a transfer while the logic behind it is in
-reset: ``cmd_ready`` and ``re_valid`` are low from the first edge of
-``rst_core_n`` low, and ``cw_ready`` is low while either reset is asserted.
+reset: ``cmd_ready`` and ``re_valid`` fall as soon as ``rst_core_n`` falls,
+without waiting for a clock edge, and ``cw_ready`` is low while either reset
+is asserted. A word offered in the cycle in which its reset falls is
+therefore not accepted, and the source must offer it again after release. The
+ports of the other domain go on taking and offering words.
 
 - **Core reset alone.** The window is emptied, every slot is marked empty,
   the cell settings return to their reset values, and the codeword FIFO is

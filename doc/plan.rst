@@ -63,12 +63,16 @@ Clock          Frequency     Period        Clocks
 ``clk_coder``  737.28 MHz    1,356.337 ps  codeword port, FIFO write pointer and storage
 =============  ============  ============  ================================================
 
-Each reset is asserted asynchronously and released by a two-stage reset
-synchronizer in its own domain. All other registers take the synchronized
-reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
-The synchronized reset also enters every clock-gate enable. ``cmd_ready``,
-``cw_ready`` and ``re_valid`` are gated by a reset output that asserts with
-the raw reset, so no port accepts or offers a transfer from its first edge.
+Each reset is taken by a two-stage reset synchronizer in its own domain,
+whose flops (``DFFASRHQNx1``) clear asynchronously and release on the clock.
+``rst_core_n`` has a second synchronizer on ``clk_coder``. The raw resets
+reach nothing else. ``cmd_ready`` and ``re_valid`` are gated by the core
+synchronizer and ``cw_ready`` by both synchronizers on ``clk_coder``, so the
+ports close as soon as a reset asserts. All other registers take the reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset, from a
+plain flop one cycle behind the synchronizer. This flop drives the wide
+reset fanout with a full cycle, and the word that a port accepted just before
+the reset is still passed on. The reset also enters every clock-gate enable.
 
 =========  ===========  =============  =====================================
 Mode       ``scan_en``  ``scan_mode``  Clocks
@@ -98,7 +102,15 @@ RE output, 410 ps outside                              about 570 ps
 =====================================================  ===============
 
 Every port has its first or last register at the pin, so the port budgets
-hold the short paths from pin to register. SRAM read data is registered at
+hold the short paths from pin to register. Data and valid inputs drive only
+register D pins, and outputs come from a register, with the reset gate alone
+after ``cmd_ready``, ``cw_ready`` and ``re_valid``. ``re_ready`` forms the
+load enable of the RE output register in one gate and reaches each D pin
+through that gate and the load multiplexer, at most three cells after
+synthesis. ``scripts/check_ports.py`` checks these rules on the synthesized
+netlist. Because ``cmd_ready`` and ``cw_ready`` decide a cycle before they see
+the word at the pin, the command queue holds three words and the codeword
+FIFO closes its port at 14 of its 16 words. SRAM read data is registered at
 the bank. Long paths are fixed in the RTL until the placed design at SS,
 0.63 V and 100 C, with scan flops, clock gates, OCV and uncertainty, is
 within 5% of the period.
@@ -214,9 +226,11 @@ Run                                  Covers
 ``test=config +stall=random``        settings changed mid-timeline, unknown and short
                                      packets, a full window
 ``test=reset_core``                  core reset in mid-traffic, a transfer in the first
-                                     cycle after it
+                                     cycle after it, core reset in the cycle of a command
+                                     word or codeword header
 ``test=reset_coder``                 coder reset in mid-codeword, a transfer in the first
-                                     cycle after it
+                                     cycle after it, coder reset in the cycle of a
+                                     codeword header, a command word or a beat
 ``test=scramble``                    claim lost in a block's first subframe, a late
                                      codeword, an invalid first subframe
 ``test=window``                      every entry and slot, lists of 16, random cell
@@ -231,8 +245,9 @@ Scan
 ----
 
 Every functional flop is an ASAP7 scan flop (``SDFHx1`` or ``SDFHx2``,
-swapped in after synthesis), except the four flops of the two reset
-synchronizers. After placement the flops are stitched by location into 16
+swapped in after synthesis), except the eight flops of the three reset
+synchronizers (their clearing stages and the flops that drive the reset
+trees). After placement the flops are stitched by location into 16
 chains: 15 on ``clk_core``, balanced to within one flop, and one on
 ``clk_coder``, which holds the FIFO's write side and storage. Chains never
 mix clocks, so no lockup latch is needed, and no chain ends on a

@@ -45,8 +45,9 @@ and its data until the word moves. ``cmd_ready``, ``cw_ready`` and
 Every data and valid input goes straight into a register at the pin, and
 every output comes from a register. ``cmd_ready``, ``cw_ready`` and
 ``re_valid`` pass only the gate of their reset (see `Resets`_), and
-``re_ready`` only opens the load of the RE output register. ``re_data``, ``re_last`` and ``re_tag`` are
-defined only while ``re_valid`` is high and can change while it is low.
+``re_ready`` only opens the load of the RE output register. ``re_data``,
+``re_last`` and ``re_tag`` are defined only while ``re_valid`` is high and
+can change while it is low.
 
 Numbering
 ---------
@@ -281,9 +282,9 @@ a new codeword for the slot is complete.
 Codeword words pass an asynchronous FIFO of 16 words. Bank reads win over
 bank writes, so a write can wait some cycles and the FIFO can fill.
 ``cw_ready`` falls once 14 words are held, because two more words can be on
-their way in when it falls. A codeword is complete at the core, at the latest, 100
-``clk_core`` cycles after its last word was accepted at ``cw_ready``, unless it
-waits for a bound slot.
+their way in when it falls. A codeword is complete at the core, at the
+latest, 100 ``clk_core`` cycles after its last word was accepted at
+``cw_ready``, unless it waits for a bound slot.
 
 Resource elements
 -----------------
@@ -399,8 +400,8 @@ domain. No port accepts or offers a transfer while the logic behind it is in
 reset: ``cmd_ready`` and ``re_valid`` fall as soon as ``rst_core_n`` falls,
 without waiting for a clock edge, and ``cw_ready`` is low while either reset
 is asserted. A word offered in the cycle in which its reset falls is
-therefore not accepted, and the source must offer it again after release. The
-ports of the other domain go on taking and offering words.
+therefore not accepted, and the source must offer it again after release. A
+coder reset leaves ``cmd_ready`` and ``re_valid`` alone.
 
 - **Core reset alone.** The window is emptied, every slot is marked empty,
   the cell settings return to their reset values, and the codeword FIFO is

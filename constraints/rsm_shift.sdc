@@ -27,7 +27,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 
 # Ports of the core clock
-# The resets reach the registers through the synchronizer bypass in this mode, so they are timed like data.
+# The resets reach only the clear pins of their synchronizers, whose outputs scan_mode holds released, so they are
+# timed like data.
 set outside [at_mean_arrival clk_core]
 set core_scan_in {}
 set core_scan_out {}

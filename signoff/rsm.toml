@@ -37,8 +37,7 @@ reason = "scan flops are swapped in and stitched into chains after placement, so
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_coder_n"]
-modes = ["func"]
-reason = "each reset clears its two-stage synchronizers asynchronously and is released through them; rst_core_n has a second synchronizer on clk_coder for cw_ready"
+reason = "each reset clears its two-stage synchronizers asynchronously and is released through them; rst_core_n has a second synchronizer on clk_coder for cw_ready, which is a crossing in both modes"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -12,6 +12,8 @@ set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports {scan_en scan_mode}]
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
 
 # Resets
-# In shift mode the resets reach the synchronizers like data, so their hold is repaired here as well, although the
-# functional mode does not check it.
+# In shift mode the resets reach the synchronizers like data, timed from the mean clock arrival as the shift mode
+# times them, so their hold is repaired here as well, although the functional mode does not check it.
+set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports rst_core_n]
+set_input_delay {*}[at_mean_arrival clk_coder] 0 [get_ports rst_coder_n]
 unset_path_exceptions -hold -from [get_ports {rst_core_n rst_coder_n}]

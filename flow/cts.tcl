@@ -301,11 +301,13 @@ estimate_parasitics -placement
 # Centre each SRAM clock between the hold of its inputs and that of its read data
 # A later SRAM clock eats into the hold of the paths into the macro and adds to that of its read data into the bank
 # registers. Each macro's clock moves by half the difference of the two worst hold slacks, taken over FF and SS with
-# the macro's 10% derate, so that both sides keep the same margin, and hold repair mends what both sides lack.
-proc worst_hold {args} {
+# the macro's 10% derate, so that both sides keep the same margin, and hold repair mends what both sides lack. The
+# move is held within what setup at SS allows on both sides less the setup margin, because a clock moved 60 to 90 ps
+# early for hold left the paths into the macros 80 ps short of setup.
+proc worst_slack {side corners args} {
   set worst ""
-  foreach corner {slow fast} {
-    foreach end [find_timing_paths -path_delay min -corner $corner {*}$args -group_path_count 1 -endpoint_path_count 1] {
+  foreach corner $corners {
+    foreach end [find_timing_paths -path_delay $side -corner $corner {*}$args -group_path_count 1 -endpoint_path_count 1] {
       set slack [sta::time_sta_ui [$end slack]]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
@@ -314,13 +316,26 @@ proc worst_hold {args} {
   }
   return $worst
 }
+proc worst_hold {args} {
+  return [worst_slack min {slow fast} {*}$args]
+}
 foreach pass {1 2} {
   dict for {name entry} $taps_taken {
     set sram [get_cells $name]
-    set into [worst_hold -to [get_pins -of_objects $sram -filter "direction == input && lib_pin_name != clk"]]
+    set sram_inputs [get_pins -of_objects $sram -filter "direction == input && lib_pin_name != clk"]
+    set into [worst_hold -to $sram_inputs]
     set from [worst_hold -from $sram]
-    if {$into eq "" || $from eq ""} continue
+    set setup_into [worst_slack max slow -to $sram_inputs]
+    set setup_from [worst_slack max slow -from $sram]
+    if {$into eq "" || $from eq "" || $setup_into eq "" || $setup_from eq ""} continue
     set shift [expr {($into - $from) / 2.0}]
+    set earliest [expr {$::env(SETUP_MARGIN) - $setup_into}]
+    set latest [expr {$setup_from - $::env(SETUP_MARGIN)}]
+    if {$earliest > $latest} {
+      set shift [expr {($earliest + $latest) / 2.0}]
+    } else {
+      set shift [expr {min(max($shift, $earliest), $latest)}]
+    }
     set arrival [clock_arrival [dict get $entry pin] clk_core slow]
     set target [expr {$arrival + $shift}]
     set best ""
@@ -337,10 +352,9 @@ foreach pass {1 2} {
     set input [[dict get $entry buffer] findITerm A]
     $input disconnect
     $input connect $net
-    puts [format "SRAM clock, pass %d, %s: hold %.1f ps into, %.1f ps from, moved %+.1f ps" $pass $name $into $from \
-      $shift]
-    dict set taps_taken $name [dict merge $entry [dict create net $net arrival $tap_arrival distance $distance \
-      into $into from $from]]
+    puts [format "SRAM clock, pass %d, %s: hold %.1f ps into, %.1f ps from, setup %.1f into, %.1f from, moved %+.1f ps" \
+      $pass $name $into $from $setup_into $setup_from $shift]
+    dict set taps_taken $name [dict merge $entry [dict create net $net arrival $tap_arrival distance $distance]]
   }
   estimate_parasitics -placement
   dict for {name entry} $taps_taken {

@@ -381,7 +381,14 @@ report_groups $report "Timing after the clock tree, before repair, SS setup and 
 # The setup margin covers the loss from placement to global-route parasitics, because repair at global route stops
 # with GRT-0229 in this release.
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+# Repair the functional paths' hold with the tree's margin first, with the test controls held low, and then the shift
+# paths with a margin of their own. With one margin of 25 ps for both, nearly every chain hop missed it (14,761
+# endpoints) and repair stopped at its buffer limit (RSZ-0060). A chain hop shares its leaf clock net with the next
+# flop, so routing moves its hold little.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 5
 
 # Legalize
 join_fence

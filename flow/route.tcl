@@ -55,7 +55,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 5
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 5
 global_route -start_incremental
 join_fence
 detailed_placement

@@ -333,8 +333,9 @@ against 365 um from the west-edge pin that r13 used, where insertion reached
 on the west edge in the middle of the codeword band, next to the FIFO's
 write side.
 
-Both trees are built with M5 wire parasitics and LVT buffers (``BUFx4`` to
-``BUFx12``), with the clock gates of the window entries, lanes and bank
+Both trees are built with M5 wire parasitics and SLVT buffers (``BUFx4`` to
+``BUFx12``), which took the mean insertion at SS after the tree from 447 to
+386 ps against LVT buffers on one placement, with the clock gates of the window entries, lanes and bank
 interfaces as sinks of the register tree. The SRAM clock pins are taken off
 before the tree is built and hung on the register tree afterwards, first 40
 ps ahead of the earliest register that they feed. Each SRAM clock is then
@@ -378,16 +379,24 @@ synchronizers like data. Setup is not timed from the test controls, which
 change only at the shift mode's 100 MHz. Sign-off holds each mode by case
 analysis.
 
-==========================  ==========  ==========  ==========================================
-Stage                       Setup       Hold        Covers
-==========================  ==========  ==========  ==========================================
-clock trees                 40 ps       25 ps       setup lost from placement to global-route
-                                                    wires (r13: +19.2 to -40.3 ps); hold lost
-                                                    to routed clock wires (r13: +9.9 to -18.0 ps)
-global route                15 ps       10 ps       change from global-route to extracted
-                                                    parasitics (r13: setup +9 ps, hold -1 ps)
-routed ECO                  5 ps        5 ps        last few endpoints
-==========================  ==========  ==========  ==========================================
+==========================  ==========  ==========  ==========  ==================================
+Stage                       Setup       Hold        Shift hold  Covers
+==========================  ==========  ==========  ==========  ==================================
+clock trees                 40 ps       25 ps       5 ps        setup lost from placement to
+                                                                global-route wires (r13: +19.2 to
+                                                                -40.3 ps); hold lost to routed
+                                                                clock wires (r13: +9.9 to -18.0)
+global route                15 ps       10 ps       5 ps        change from global-route to
+                                                                extracted parasitics (r13: setup
+                                                                +9 ps, hold -1 ps)
+routed ECO                  5 ps        5 ps        5 ps        last few endpoints
+==========================  ==========  ==========  ==========  ==================================
+
+Functional hold is repaired first with the test controls held low, then
+the shift paths with their own margin. A chain hop shares its leaf clock net
+with the next flop, so routing moves its hold little, and one margin of 25
+ps for both modes left nearly every hop short (14,761 endpoints) and stopped
+repair at its buffer limit.
 
 After stitching, the scan enable is rebuilt as one buffer for each 40 um
 square of its loads, and ``repair_design`` buffers the trunk to those

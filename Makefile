@@ -15,9 +15,10 @@ PERIOD_NS := 1.017253
 
 .PHONY: all cases sim test lint clean xcheck base_floorplan signoff power_sources final_src final_sim
 
-# Base floorplan for the final revision: die, pins, macros and power grid
+# Base floorplan for the final revision: die, pins, macros and power grid, as a database and as a DEF
 base_floorplan: $(BUILD)/pdn.odb
 	cp $(BUILD)/pdn.odb $(BUILD)/base_floorplan.odb
+	cp $(BUILD)/floorplan.def $(BUILD)/base_floorplan.def
 
 # Feed points of the IR analysis, generated from the placed DEF
 power_sources: $(BUILD)/placed.odb
@@ -90,6 +91,18 @@ $(FINAL_SRC)/.applied: eco/final.patch $(wildcard eco/rtl/*.sv) $(wildcard rtl/*
 	touch $@
 
 final_src: $(FINAL_SRC)/.applied
+
+# Final revision's layout from the base floorplan, in its own build folder
+FINAL_BUILD ?= build/rsm_final
+FINAL_FLOW = BUILD=$(FINAL_BUILD) RTL_FILES="$(FINAL_FILES)" RTL_INC=$(FINAL_SRC)/rtl \
+  BASE_FLOORPLAN=build/rsm/base_floorplan.def CONTINUE_ON_SPREAD=1
+.PHONY: final_place final_layout
+final_place: final_src
+	$(MAKE) --no-print-directory base_floorplan BUILD=build/rsm
+	$(MAKE) --no-print-directory place_timing $(FINAL_FLOW)
+final_layout: final_src
+	$(MAKE) --no-print-directory base_floorplan BUILD=build/rsm
+	$(MAKE) --no-print-directory finish $(FINAL_FLOW)
 
 # Build the final bench once and run every run of design_final.json
 $(FINAL_SIM_DIR)/Vrsm_tb: $(FINAL_SRC)/.applied $(SIM_MODELS)

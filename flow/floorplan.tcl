@@ -5,17 +5,24 @@ read_views
 read_verilog $build/synth.v
 link_design $::env(TOP)
 
-# Draw the L outline
+# Draw the L outline, or take die, rows, tracks, pins and macros from the base floorplan
+# The final revision starts from the base floorplan, so that its outline, pins and macro placement stay those of
+# the base.
+set base_def [expr {[info exists ::env(BASE_FLOORPLAN)] ? $::env(BASE_FLOORPLAN) : ""}]
 set height $::env(H)
 set width [expr {2.0 * $height}]
 set half [expr {$height / 2.0}]
 set margin $::env(CORE_MARGIN)
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $width 0 $width $half $height $half $height $height 0 $height] \
-  -core_area [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$half - $margin}] \
-    [expr {$height - $margin}] [expr {$half - $margin}] [expr {$height - $margin}] [expr {$height - $margin}] \
-    $margin [expr {$height - $margin}]]
-source $platform/openRoad/make_tracks.tcl
+if {$base_def ne ""} {
+  read_def -floorplan_initialize $base_def
+} else {
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $width 0 $width $half $height $half $height $height 0 $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] [expr {$half - $margin}] \
+      [expr {$height - $margin}] [expr {$half - $margin}] [expr {$height - $margin}] [expr {$height - $margin}] \
+      $margin [expr {$height - $margin}]]
+  source $platform/openRoad/make_tracks.tcl
+}
 
 # Read the core edges back from the rows, which sit on the site grid
 set block [ord::get_db_block]
@@ -88,36 +95,40 @@ proc below {edge size} {
   return [expr {floor(($edge - $size) / 0.048 + 1e-6) * 0.048}]
 }
 
-# Place the north row, west to east
-set row_y [below $core_top $bank_height]
-set x $core_left
-foreach {name orientation gap} [list \
-    [lindex $rep_state 0] MY $channel \
-    [lindex $rep_state 1] R0 0 \
-    [lindex $banks 0] MY $channel \
-    [lindex $banks 1] R0 $channel \
-    [lindex $banks 2] R0 0] {
-  place_macro -macro_name $name -location [list $x $row_y] -orientation $orientation
-  set x [expr {$x + $bank_width + $gap}]
-}
+# Place the macros in rows along the edges, unless the base floorplan placed them
+if {$base_def eq ""} {
+  # Place the north row, west to east
+  set row_y [below $core_top $bank_height]
+  set x $core_left
+  foreach {name orientation gap} [list \
+      [lindex $rep_state 0] MY $channel \
+      [lindex $rep_state 1] R0 0 \
+      [lindex $banks 0] MY $channel \
+      [lindex $banks 1] R0 $channel \
+      [lindex $banks 2] R0 0] {
+    place_macro -macro_name $name -location [list $x $row_y] -orientation $orientation
+    set x [expr {$x + $bank_width + $gap}]
+  }
 
-# Place the south row, east to west from the east edge
-set row_y [below $elbow_y $bank_height]
-set x [expr {$core_right - $bank_width}]
-foreach {name orientation gap} [list \
-    [lindex $banks 7] R0 $channel \
-    [lindex $banks 6] MY 0 \
-    [lindex $banks 5] R0 $channel \
-    [lindex $banks 4] MY 0 \
-    [lindex $banks 3] R0 $channel] {
-  place_macro -macro_name $name -location [list $x $row_y] -orientation $orientation
-  set x [expr {$x - $bank_width - $gap}]
-}
+  # Place the south row, east to west from the east edge
+  set row_y [below $elbow_y $bank_height]
+  set x [expr {$core_right - $bank_width}]
+  foreach {name orientation gap} [list \
+      [lindex $banks 7] R0 $channel \
+      [lindex $banks 6] MY 0 \
+      [lindex $banks 5] R0 $channel \
+      [lindex $banks 4] MY 0 \
+      [lindex $banks 3] R0 $channel] {
+    place_macro -macro_name $name -location [list $x $row_y] -orientation $orientation
+    set x [expr {$x - $bank_width - $gap}]
+  }
 
-# Place the context SRAM just south-west of the inner corner, its pins facing bank 3 across the elbow
-set context_height 21.6
-place_macro -macro_name [lindex $context 0] -location [list [expr {$elbow_x - $bank_width}] \
-  [below $elbow_y $context_height]] -orientation MY
+  # Place the context SRAM just south-west of the inner corner, its pins facing bank 3 across the elbow
+  set context_height 21.6
+  place_macro -macro_name [lindex $context 0] -location [list [expr {$elbow_x - $bank_width}] \
+    [below $elbow_y $context_height]] -orientation MY
+
+}
 
 # Fix the macros
 foreach inst [$block getInsts] {
@@ -132,61 +143,65 @@ set halo $::env(MACRO_HALO)
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# Spread a list of ports evenly along a stretch of the west or south edge
-proc spread_pins {ports edge from to} {
-  set count [llength $ports]
-  set step [expr {($to - $from) / $count}]
-  set layer [expr {$edge eq "west" ? "M4" : "M5"}]
-  set size [expr {$edge eq "west" ? {0.2 0.024} : {0.024 0.2}}]
-  set position [expr {$from + $step / 2}]
-  foreach port $ports {
-    set location [expr {$edge eq "west" ? [list 0 $position] : [list $position 0]}]
-    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
-    set position [expr {$position + $step}]
+# Place the pins, unless the base floorplan placed them
+if {$base_def eq ""} {
+  # Spread a list of ports evenly along a stretch of the west or south edge
+  proc spread_pins {ports edge from to} {
+    set count [llength $ports]
+    set step [expr {($to - $from) / $count}]
+    set layer [expr {$edge eq "west" ? "M4" : "M5"}]
+    set size [expr {$edge eq "west" ? {0.2 0.024} : {0.024 0.2}}]
+    set position [expr {$from + $step / 2}]
+    foreach port $ports {
+      set location [expr {$edge eq "west" ? [list 0 $position] : [list $position 0]}]
+      place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+      set position [expr {$position + $step}]
+    }
   }
-}
 
-# Order ports by name and bit
-proc port_list {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group [lmap port [get_ports $pattern] {get_full_name $port}]
-    lappend names {*}[lsort -dictionary $group]
+  # Order ports by name and bit
+  proc port_list {patterns} {
+    set names {}
+    foreach pattern $patterns {
+      set group [lmap port [get_ports $pattern] {get_full_name $port}]
+      lappend names {*}[lsort -dictionary $group]
+    }
+    return $names
   }
-  return $names
+
+  # Place the west pins
+  # The coder clock and each reset go in the middle of their interface's band, and scan inputs take the band across H/2.
+  set scan_inputs [port_list {scan_en scan_mode scan_in[*]}]
+  set scan_band [expr {[llength $scan_inputs] * $::env(PIN_PITCH) / 2}]
+  set command [port_list {cmd_data[*] cmd_valid cmd_last cmd_ready}]
+  set middle [expr {[llength $command] / 2}]
+  set command [linsert $command $middle rst_core_n]
+  set codeword [port_list {cw_data[*] cw_valid cw_last cw_ready}]
+  set middle [expr {[llength $codeword] / 2}]
+  set codeword [linsert $codeword $middle clk_coder rst_coder_n]
+  spread_pins $codeword west $margin [expr {$half - $scan_band}]
+  spread_pins $scan_inputs west [expr {$half - $scan_band}] [expr {$half + $scan_band}]
+  spread_pins $command west [expr {$half + $scan_band}] [expr {$height - $margin}]
+
+  # Place the south pins, RE bus from the inner corner eastward and scan outputs just west of it
+  set bus [port_list {re_data[*] re_tag[*] re_valid re_last re_ready}]
+  spread_pins $bus south [expr {$width / 2}] [expr {$width - $margin}]
+  set scan_outputs [port_list {scan_out[*]}]
+  set scan_west [expr {$width / 2 - [llength $scan_outputs] * $::env(PIN_PITCH)}]
+  spread_pins $scan_outputs south $scan_west [expr {$width / 2}]
+
+  # Place the core clock on the south edge below the sinks' centroid
+  # The sinks' centroid lies at about (99, 45) um. From the old pin on the west edge, at y = 100 um, the farthest sink
+  # lay 365 um away and the tree took 451 ps at SS (r13). From (100, 0) the farthest lies 213 um away.
+  set clock_x $::env(CLOCK_PIN_X)
+  if {$clock_x > $scan_west - 1.0 || $clock_x < $margin + 1.0} {
+    error [format "clk_core at x = %.1f um would meet the scan outputs or the corner (%.1f to %.1f um free)" $clock_x \
+      [expr {$margin + 1.0}] [expr {$scan_west - 1.0}]]
+  }
+  place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.2} -force_to_die_boundary \
+    -placed_status
+
 }
-
-# Place the west pins
-# The coder clock and each reset go in the middle of their interface's band, and scan inputs take the band across H/2.
-set scan_inputs [port_list {scan_en scan_mode scan_in[*]}]
-set scan_band [expr {[llength $scan_inputs] * $::env(PIN_PITCH) / 2}]
-set command [port_list {cmd_data[*] cmd_valid cmd_last cmd_ready}]
-set middle [expr {[llength $command] / 2}]
-set command [linsert $command $middle rst_core_n]
-set codeword [port_list {cw_data[*] cw_valid cw_last cw_ready}]
-set middle [expr {[llength $codeword] / 2}]
-set codeword [linsert $codeword $middle clk_coder rst_coder_n]
-spread_pins $codeword west $margin [expr {$half - $scan_band}]
-spread_pins $scan_inputs west [expr {$half - $scan_band}] [expr {$half + $scan_band}]
-spread_pins $command west [expr {$half + $scan_band}] [expr {$height - $margin}]
-
-# Place the south pins, RE bus from the inner corner eastward and scan outputs just west of it
-set bus [port_list {re_data[*] re_tag[*] re_valid re_last re_ready}]
-spread_pins $bus south [expr {$width / 2}] [expr {$width - $margin}]
-set scan_outputs [port_list {scan_out[*]}]
-set scan_west [expr {$width / 2 - [llength $scan_outputs] * $::env(PIN_PITCH)}]
-spread_pins $scan_outputs south $scan_west [expr {$width / 2}]
-
-# Place the core clock on the south edge below the sinks' centroid
-# The sinks' centroid lies at about (99, 45) um. From the old pin on the west edge, at y = 100 um, the farthest sink
-# lay 365 um away and the tree took 451 ps at SS (r13). From (100, 0) the farthest lies 213 um away.
-set clock_x $::env(CLOCK_PIN_X)
-if {$clock_x > $scan_west - 1.0 || $clock_x < $margin + 1.0} {
-  error [format "clk_core at x = %.1f um would meet the scan outputs or the corner (%.1f to %.1f um free)" $clock_x \
-    [expr {$margin + 1.0}] [expr {$scan_west - 1.0}]]
-}
-place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.2} -force_to_die_boundary \
-  -placed_status
 
 # Check that every port is placed
 foreach bterm [$block getBTerms] {
@@ -297,3 +312,4 @@ puts $handle "\}"
 close $handle
 
 write_db $build/floorplan.odb
+write_def $build/floorplan.def

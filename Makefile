@@ -18,7 +18,7 @@ PERIOD_NS := 1.017253
 # Base floorplan for the final revision: die, pins, macros and power grid, as a database and as a DEF
 base_floorplan: $(BUILD)/pdn.odb
 	cp $(BUILD)/pdn.odb $(BUILD)/base_floorplan.odb
-	cp $(BUILD)/floorplan.def $(BUILD)/base_floorplan.def
+	python3 scripts/base_floorplan_def.py $(BUILD)/floorplan.def $(BUILD)/base_floorplan.def
 
 # Feed points of the IR analysis, generated from the placed DEF
 power_sources: $(BUILD)/placed.odb

@@ -38,11 +38,13 @@ foreach row [$block getRows] {
   set core_bottom [expr {min($core_bottom, [$box yMin])}]
   set core_top [expr {max($core_top, [$box yMax])}]
 }
+# The inner corner from the rows of the north arm, which lie above H/2. The base floorplan's rows are already cut
+# around the macros, so a row that ends short of the east edge is not always one of them.
 set elbow_x 0
 set elbow_y 1e9
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] < $core_right} {
+  if {[$box yMin] > $half * $dbu} {
     set elbow_x [expr {max($elbow_x, [$box xMax])}]
     set elbow_y [expr {min($elbow_y, [$box yMin])}]
   }

@@ -38,13 +38,14 @@ foreach row [$block getRows] {
   set core_bottom [expr {min($core_bottom, [$box yMin])}]
   set core_top [expr {max($core_top, [$box yMax])}]
 }
-# The inner corner from the rows of the north arm, which lie above H/2. The base floorplan's rows are already cut
-# around the macros, so a row that ends short of the east edge is not always one of them.
+# The inner corner from the rows of the north arm, which start at the south arm's core edge, H/2 less the margin.
+# The base floorplan's rows are already cut around the macros, so a row that ends short of the east edge is not
+# always one of them.
 set elbow_x 0
 set elbow_y 1e9
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] > $half * $dbu} {
+  if {[$box yMin] >= ($half - $margin) * $dbu - 1} {
     set elbow_x [expr {max($elbow_x, [$box xMax])}]
     set elbow_y [expr {min($elbow_y, [$box yMin])}]
   }

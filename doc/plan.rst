@@ -382,10 +382,10 @@ analysis.
 ==========================  ==========  ==========  ==========  ==================================
 Stage                       Setup       Hold        Shift hold  Covers
 ==========================  ==========  ==========  ==========  ==================================
-clock trees                 40 ps       25 ps       5 ps        setup lost from placement to
+clock trees                 40 ps       10 ps       5 ps        setup lost from placement to
                                                                 global-route wires (r13: +19.2 to
-                                                                -40.3 ps); hold lost to routed
-                                                                clock wires (r13: +9.9 to -18.0)
+                                                                -40.3 ps); hold as in r13, since
+                                                                25 ps left 14,371 endpoints short
 global route                15 ps       10 ps       5 ps        change from global-route to
                                                                 extracted parasitics (r13: setup
                                                                 +9 ps, hold -1 ps)
@@ -393,10 +393,12 @@ routed ECO                  5 ps        5 ps        5 ps        last few endpoin
 ==========================  ==========  ==========  ==========  ==================================
 
 Functional hold is repaired first with the test controls held low, then
-the shift paths with their own margin. A chain hop shares its leaf clock net
-with the next flop, so routing moves its hold little, and one margin of 25
-ps for both modes left nearly every hop short (14,761 endpoints) and stopped
-repair at its buffer limit.
+the shift paths with their own margin. A hold margin of 25 ps at the tree
+stage, which would have covered the 28 ps that r13 lost to routed clock
+wires, left 14,371 functional endpoints short on a trial placement and
+stopped repair at its buffer limit, so the tree stage keeps 10 ps and the
+repair at global route and the ECO take the rest. The SRAM paths, where r13
+lost most, are centred between their two holds instead.
 
 After stitching, the scan enable is rebuilt as one buffer for each 40 um
 square of its loads, and ``repair_design`` buffers the trunk to those

@@ -378,13 +378,12 @@ set report [open $reports/cts.rpt w]
 report_groups $report "Timing after the clock tree, before repair, SS setup and FF hold, placement parasitics"
 
 # Repair setup, then hold, each with a margin
-# The setup margin covers the loss from placement to global-route parasitics, because repair at global route stops
-# with GRT-0229 in this release.
+# The setup margin covers most of the loss from placement to global-route parasitics (about 60 ps in r13).
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-# Repair the functional paths' hold with the tree's margin first, with the test controls held low, and then the shift
-# paths with a margin of their own. With one margin of 25 ps for both, nearly every chain hop missed it (14,761
-# endpoints) and repair stopped at its buffer limit (RSZ-0060). A chain hop shares its leaf clock net with the next
-# flop, so routing moves its hold little.
+# Repair the functional paths' hold first, with the test controls held low, and then the shift paths with a margin of
+# their own. A margin of 25 ps left 14,371 functional and 14,761 endpoints of both modes short after the tree, and
+# repair stopped at its buffer limit (RSZ-0060) either way, so the routed loss is left to the repair at global
+# route and to the ECO.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -129,7 +129,7 @@ SRAM_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
 CLOCK_TREE_ARGS ?=
 SRAM_CLOCK_OFFSET ?= 40
 SETUP_MARGIN ?= 40
-HOLD_MARGIN ?= 25
+HOLD_MARGIN ?= 10
 # Hold margin of the shift paths at the tree and global-route stages
 SHIFT_HOLD_MARGIN ?= 5
 PORT_SPREAD ?= 30

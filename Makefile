@@ -43,6 +43,8 @@ signoff:
 	$(MAKE) --no-print-directory clock_check BUILD=build/rsm || status=1; \
 	echo "own check: four-state reset simulation"; \
 	./scripts/xcheck.sh build/xcheck || status=1; \
+	echo "hand-off views"; \
+	$(MAKE) --no-print-directory views BUILD=build/rsm || status=1; \
 	exit $$status
 
 # Four-state reset simulation in Icarus

@@ -228,12 +228,13 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
 
   # Save, then time again on new parasitics
   write_db $build/[expr {[llength $failures] ? "eco_failed" : "eco"}].odb
-  extract_two_corners eco_after
+  extract_two_corners eco
   report_groups $report "After the ECO, SS setup and FF hold, extracted parasitics"
 } else {
   puts $report [expr {$::env(ECO) ? "Nothing to repair" : "ECO edits off (ECO=0); the routed database is passed on"}]
   puts $report ""
   write_db $build/eco.odb
+  file copy -force $build/route.spef $build/eco.spef
 }
 puts $report [format "Runtime %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]
 close $report

@@ -213,3 +213,18 @@ clock_check:
 	@mkdir -p $(BUILD)/logs
 	CLOCK_PART=arrival CLOCK_DB=$(CLOCK_DB) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) -log $(BUILD)/logs/clock_arrival.log scripts/clock_skew.tcl
 	CLOCK_PART=slew CLOCK_DB=$(CLOCK_DB) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) -log $(BUILD)/logs/clock_slew.log scripts/clock_skew.tcl
+
+# Hand-off views: the Liberty model of each corner in a session of its own, then the abstract, SPEF, netlist, GDS and
+# SDCs, then a read-back of the LEF and TT model beside a small top and of the SPEF in OpenSTA
+.PHONY: views
+views: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/logs
+	for corner in SS TT FF; do \
+	  VIEW_PART=model VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	VIEW_PART=abstract $(OPENROAD) -log $(BUILD)/logs/views_abstract.log flow/views.tcl
+	for mode in func shift; do \
+	  VIEW_PART=sdc VIEW_MODE=$$mode $(OPENROAD) -log $(BUILD)/logs/views_$$mode.log flow/views.tcl || exit 1; \
+	done
+	VIEW_PART=check $(OPENROAD) -log $(BUILD)/logs/views_check.log flow/views.tcl
+	$(FLOW_ENV) sta -no_init -no_splash -exit scripts/read_spef.tcl | tee $(BUILD)/views/spef_check.txt

@@ -79,6 +79,7 @@ sim: $(SIM_DIR)/Vrsm_tb
 FINAL_SRC ?= build/final/src
 FINAL_SIM_DIR ?= build/final/sim
 FINAL_FILES = $(shell python3 -c 'import json; print(" ".join(f.replace("build/final/src", "$(FINAL_SRC)", 1) for f in json.load(open("design_final.json"))["files"]))')
+FINAL_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(f.replace("build/final/src", "$(FINAL_SRC)", 1) for f in json.load(open("design_final.json"))["bench"]["files"]))')
 FINAL_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design_final.json"))["bench"]["plusargs"]))')
 
 $(FINAL_SRC)/.applied: eco/final.patch $(wildcard eco/rtl/*.sv) $(wildcard rtl/*.sv) tb/rsm_tb.sv design.json
@@ -96,7 +97,7 @@ $(FINAL_SIM_DIR)/Vrsm_tb: $(FINAL_SRC)/.applied $(SIM_MODELS)
 	@mkdir -p $(FINAL_SIM_DIR)
 	verilator --binary --timing --assert -O2 -j $(JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -I$(FINAL_SRC)/rtl --top-module rsm_tb --Mdir $(FINAL_SIM_DIR)/obj -o ../Vrsm_tb \
-	  $(FINAL_FILES) $(SIM_MODELS) $(FINAL_SRC)/tb/rsm_tb.sv > $(FINAL_SIM_DIR)/build.log 2>&1 || (tail -30 $(FINAL_SIM_DIR)/build.log; exit 1)
+	  $(FINAL_FILES) $(SIM_MODELS) $(FINAL_BENCH_FILES) > $(FINAL_SIM_DIR)/build.log 2>&1 || (tail -30 $(FINAL_SIM_DIR)/build.log; exit 1)
 
 final_sim: $(FINAL_SIM_DIR)/Vrsm_tb
 	@fail=0; for run in $(FINAL_RUNS); do \

@@ -455,22 +455,23 @@ its CELL packets.
 Reserved subframes and symbols
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A marked subframe is fully reserved when all 14 symbols are reserved
-(``symbols`` = 0x3FFF), and partially reserved otherwise. A pattern with no
-symbol set reserves nothing, whatever it marks. This definition of a fully
-reserved subframe is the one that 3GPP TS 36.213 gives for NB-IoT
-(Narrowband physical downlink shared channel related procedures, 16.4).
+A marked subframe is fully reserved for a timeline when every symbol from
+the timeline's ``start_sym`` to 13 is reserved, and partially reserved for it
+otherwise. Symbols before ``start_sym`` never carry the timeline's data, so
+they play no part. One subframe can be fully reserved for one timeline of a
+cell and partially reserved for another. A pattern with no symbol set
+reserves nothing, whatever it marks.
 
-- **Fully reserved subframe.** The scheduler handles it exactly like an
-  invalid subframe (step 2 of `Subframe step`_): no entry of the cell sends,
-  no repetition is counted, and it is not a valid subframe for retuning.
-  Starts, hopping, binding and scrambling blocks go on by the absolute
-  subframe number, as they do over invalid subframes. A fully reserved
-  subframe does not count as a repetition, because every timeline must
-  still send its R repetitions in subframes that the UE can receive, which
-  is also how 3GPP TS 36.211 postpones an NB-IoT transmission over a fully
-  reserved subframe (Narrowband physical downlink shared channel, Mapping
-  to resource elements, 10.2.3.4).
+- **Fully reserved subframe.** For that timeline the scheduler handles it
+  exactly like an invalid subframe (step 2 of `Subframe step`_): the entry
+  does not claim its narrowband, does not send, counts no repetition, and the
+  subframe is not a valid subframe for its retuning. Starts, hopping, binding
+  and scrambling blocks go on by the absolute subframe number, as they do
+  over invalid subframes. A fully reserved subframe does not count as a
+  repetition, because every timeline must still send its R repetitions in
+  subframes that carry its data, which is also how 3GPP TS 36.211 postpones
+  an NB-IoT transmission over a fully reserved subframe (Narrowband physical
+  downlink shared channel, Mapping to resource elements, 10.2.3.4).
 - **Partially reserved subframe.** The subframe is counted and claimed as
   usual. The mapper skips its reserved symbols for every entry of the cell:
   they are not sent on the RE bus, and they take no codeword bits. The data
@@ -505,10 +506,11 @@ fully reserved first subframe of a timeline       the entry becomes active there
                                                   no retuning
 fully reserved first subframe of a scrambling     the block still starts there; the other
 block                                             subframes of the block use its ``n_blk``
-every symbol of a subframe reserved               fully reserved subframe: handled as an
-                                                  invalid subframe
-every symbol that an entry sends reserved, not    partially reserved subframe: counted, and
-all 14                                            the entry sends nothing in it
+every symbol from a timeline's ``start_sym``      fully reserved for that timeline: it does
+to 13 reserved                                    not claim, send or count; a higher entry on
+                                                  its narrowband can win the claim
+every symbol that a retuning timeline sends       partially reserved for it: counted, and the
+reserved, not all from its ``start_sym``          entry sends nothing in it
 marked subframe that is also invalid              invalid; the reservation adds nothing
 patterns of two cells                             independent; a RESERVE changes only the
                                                   pattern of its own cell

@@ -29,7 +29,7 @@ diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
 +  // NR coexistence reservation
 +  logic [3:0] step_sf10;
 +  logic [5:0] step_sf40;
-+  logic step_reserved;
++  logic [3:0] step_reserved_full;
 +  logic [13:0] step_reserved_symbols;
 +
 +  rsm_reserve u_reserve (
@@ -43,7 +43,7 @@ diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
 +    .step_cell(step_cell),
 +    .step_sf10(step_sf10),
 +    .step_sf40(step_sf40),
-+    .step_reserved(step_reserved),
++    .step_full(step_reserved_full),
 +    .step_symbols(step_reserved_symbols)
    );
  
@@ -54,7 +54,7 @@ diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
      .step_done(step_done),
 +    .step_sf10(step_sf10),
 +    .step_sf40(step_sf40),
-+    .step_reserved(step_reserved),
++    .step_reserved_full(step_reserved_full),
 +    .step_reserved_symbols(step_reserved_symbols),
      .query_slot(query_slot),
      .query_state(query_state),
@@ -200,13 +200,13 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
 +  // reservation of the stepping subframe, from rsm_reserve
 +  output logic [3:0] step_sf10,
 +  output logic [5:0] step_sf40,
-+  input  logic step_reserved,
++  input  logic [3:0] step_reserved_full,
 +  input  logic [13:0] step_reserved_symbols,
 +
    // slot control in the codeword store
    output logic [5:0] query_slot,
    input  logic [1:0] query_state,
-@@ -118,6 +124,7 @@
+@@ -118,9 +124,11 @@
    logic [1:0] blk_len;
    logic [9:0] invalid;
    logic [3:0] sf10;
@@ -214,7 +214,19 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
    logic [3:0] blk_sf10;
    logic [1:0] crs_shift;
    logic valid_sf;
-@@ -321,6 +328,9 @@
++  logic [3:0] full_sf;
+   logic [3:0] hop_add;
+ 
+   // remainder engine
+@@ -196,6 +204,7 @@
+       .step_cell(step_cell_q),
+       .step_n_abs(n_abs),
+       .step_valid_sf(valid_sf),
++      .step_full_sf(full_sf),
+       .step_hop_add(hop_add),
+       .bind_set(bind_set[e]),
+       .drop_set(drop_set[e]),
+@@ -321,6 +330,9 @@
    // remainder step
    assign mod_reduced = (mod_value >= mod_divisor) ? mod_value - mod_divisor : mod_value;
  
@@ -224,7 +236,7 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
    // hop of this subframe
    logic [1:0] hop_index;
    assign hop_index = 2'(n_abs >> hop_int) & (hop_four ? 2'd3 : 2'd1);
-@@ -372,10 +382,14 @@
+@@ -372,10 +384,14 @@
          end
  
          // n_abs mod 10, then the block start mod 10, then cell_id mod 3
@@ -239,16 +251,15 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
            if (mod_count == 4'd0) begin
              sf10 <= mod_reduced[3:0];
              mod_value <= n_abs & ~((14'd1 << blk_len) - 14'd1);
-@@ -404,7 +418,7 @@
-           mod_count <= mod_count - 4'd1;
+@@ -405,6 +421,7 @@
            if (mod_count == 4'd0) begin
              crs_shift <= mod_reduced[1:0];
--            valid_sf <= !invalid[sf10];
-+            valid_sf <= !invalid[sf10] & !step_reserved;
+             valid_sf <= !invalid[sf10];
++            full_sf <= step_reserved_full;
              hop_add <= (hop_index[0] ? hop_offset : 4'd0) + (hop_index[1] ? {hop_offset[2:0], 1'b0} : 4'd0);
              step_update <= 1'b1;
              state <= UPDATE;
-@@ -485,6 +499,7 @@
+@@ -485,6 +502,7 @@
            sf_info.blk_sf10 <= blk_sf10;
            sf_info.cell_id <= cell_id;
            sf_info.crs_shift <= crs_shift;
@@ -256,6 +267,55 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
            scan <= SCAN_LIST;
            state <= LIST_WAIT;
          end
+diff -ruN a/rtl/rsm_window_entry.sv b/rtl/rsm_window_entry.sv
+--- a/rtl/rsm_window_entry.sv
++++ b/rtl/rsm_window_entry.sv
+@@ -23,6 +23,7 @@
+   input  logic [2:0] step_cell,
+   input  logic [13:0] step_n_abs,
+   input  logic step_valid_sf,
++  input  logic [3:0] step_full_sf,
+   input  logic [3:0] step_hop_add,
+ 
+   // bind scan and end of subframe
+@@ -63,6 +64,7 @@
+   logic ending;
+ 
+   logic step_here;
++  logic valid_here;
+   logic starts_now;
+   logic active_next;
+   logic [3:0] nb_next;
+@@ -98,6 +100,9 @@
+ 
+   assign step_here = this_cell;
+   assign starts_now = !active & (start == step_n_abs);
++
++  // Treat a subframe whose symbols from start_sym on are all reserved as invalid for this timeline
++  assign valid_here = step_valid_sf & !step_full_sf[2'(start_sym - 3'd1)];
+   assign active_next = active | starts_now;
+   assign nb_next = hop_en ? nb_first + step_hop_add : nb_first;
+ 
+@@ -125,8 +130,8 @@
+       end
+     end else if (step_update & step_here) begin
+       active <= active_next;
+-      counted <= active_next & step_valid_sf;
+-      ending <= active_next & step_valid_sf & (remaining == 12'd1);
++      counted <= active_next & valid_here;
++      ending <= active_next & valid_here & (remaining == 12'd1);
+     end else begin
+       if (bind_set) begin
+         bound <= 1'b1;
+@@ -159,7 +164,7 @@
+       retune <= 1'b0;
+     end else begin
+       nb_now <= nb_next;
+-      if (step_valid_sf) begin
++      if (valid_here) begin
+         remaining <= remaining - 12'd1;
+         retune <= has_previous & (nb_next != nb_previous);
+         nb_previous <= nb_next;
 diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
 --- a/tb/rsm_tb.sv
 +++ b/tb/rsm_tb.sv
@@ -290,9 +350,9 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      file = $fopen(stim_path, "r");
      if (file == 0) begin
        fail({"cannot open ", stim_path});
-@@ -449,6 +455,23 @@
-     end
-   endtask
+@@ -471,6 +477,23 @@
+     progress($sformatf("FIGURE first_re_cycles %0d", rsm_first_re_pkg::worst_cycles));
+   endfunction
  
 +  // Run a second case in the same run, after a core reset between packets, because a testbench
 +  // takes at most twelve runs
@@ -314,7 +374,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    task automatic finish_run();
      if (queue_head != queue_tail)
        progress($sformatf("note: %0d codeword words still queued at the end",
-@@ -483,6 +506,7 @@
+@@ -506,6 +529,7 @@
      void'($value$plusargs("stall=%s", stall_mode));
      void'($value$plusargs("cwgap=%d", coder_gap));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -322,7 +382,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      if (stall_mode != "none" && stall_mode != "random" && stall_mode != "long")
        fail({"unknown stall pattern ", stall_mode});
      if (!run_failed)
-@@ -502,6 +526,11 @@
+@@ -525,6 +549,11 @@
        core_released = 1'b1;
  
        run_stimulus();

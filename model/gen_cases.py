@@ -1548,14 +1548,14 @@ def final_reserve(case):
     case.reserve(3, subframes=(0, 1, 2), symbols=range(1, SYMBOLS))
     emptied = case.grant(3, 6, slot=5, start=70)
     result = case.subframe(3, 70)
-    case.expect(result, emptied, state="sent", count=1, symbols=())
+    case.expect(result, emptied, state="reserved", count=0)
     case.require(not result.beats, "subframe with symbols 1 to 13 reserved sends")
     case.reserve(3, subframes=(1, 2), symbols=range(SYMBOLS), extra=1, gap=3)
-    case.expect(case.subframe(3, 71), emptied, state="reserved", count=1)
-    case.expect(case.subframe(3, 72), emptied, state="invalid", count=1)
-    for n_abs in (73, 74):
-        case.expect(case.subframe(3, n_abs), emptied, state="sent", count=n_abs - 71,
-                    ended=n_abs == 74, symbols=tuple(range(4, SYMBOLS)))
+    case.expect(case.subframe(3, 71), emptied, state="reserved", count=0)
+    case.expect(case.subframe(3, 72), emptied, state="invalid", count=0)
+    for n_abs in (73, 74, 75):
+        case.expect(case.subframe(3, n_abs), emptied, state="sent", count=n_abs - 72,
+                    ended=n_abs == 75, symbols=tuple(range(4, SYMBOLS)))
 
     # Keep the patterns of cells 4 and 5 apart, with no symbol set in cell 5 and cells 6 and 7
     # loaded with patterns that no cell may take
@@ -1596,7 +1596,108 @@ def final_reserve(case):
                                 (1, "sent", 3), (2, "sent", 4)):
         case.expect(case.subframe(2, n_abs), wrap, state=state, count=count,
                     ended=count == 4)
+    reserve_edges(case)
     case.end()
+
+
+def reserve_edges(case):
+    settings = ((10, 3, 11, 1, 0, 6), (11, 3, 14, 2, 0, 6), (12, 27, 0, 3, 0, 2),
+                (13, 2, 5, 1, 0, 6), (14, 2, 5, 4, 0, 6), (15, 2, 2, 2, 1, 6), (16, 2, 6, 1, 0, 6),
+                (17, 2, 7, 1, 0, 6), (18, 3, 2, 2, 0, 6), (19, 4, 9, 1, 0, 6))
+    for ue, reps, nb, start_sym, hop, prb_num in settings:
+        case.set_ue(ue, reps=reps, nb=nb, hop=hop, start_sym=start_sym, rnti=0x5000 + ue,
+                    prb_num=prb_num)
+    for slot in range(11, 21):
+        case.codeword(slot, 1584)
+    case.sync()
+
+    # Offer a RESERVE for the stepping cell in every cycle of its step, first over no pattern, then
+    # over an old pattern that marks subframe 5 with symbol 0 alone
+    case.reserve(1)
+    held = case.grant(1, 10, slot=11, start=105)
+    case.expect(case.subframe(1, 105), held, state="sent", count=1)
+    case.reserve(1, subframes=(5,), symbols=range(SYMBOLS))
+    case.expect(case.subframe(1, 115), held, state="reserved", count=1)
+    case.expect(case.subframe(1, 116), held, state="sent", count=2)
+    torn = case.grant(1, 11, slot=12, start=125)
+    case.reserve(1, subframes=(5,), symbols=(0,))
+    case.expect(case.subframe(1, 125), torn, state="sent", count=1,
+                symbols=tuple(range(2, SYMBOLS)))
+    case.reserve(1, subframes=(7,), symbols=range(SYMBOLS))
+    case.expect(case.subframe(1, 127), torn, state="reserved", count=1)
+    case.expect(case.subframe(1, 135), torn, state="sent", count=2)
+
+    # Mark subframe 0 of a period of 10 with bits 39:10 set as well, over n_abs 10 to 39
+    case.reserve(5, subframes=[0] + list(range(10, 40)), symbols=range(SYMBOLS))
+    sweep = case.grant(5, 12, slot=13, start=10)
+    count = 0
+    for n_abs in range(10, 40):
+        count += n_abs % 10 != 0
+        case.expect(case.subframe(5, n_abs), sweep, count=count, ended=n_abs == 39,
+                    state="reserved" if n_abs % 10 == 0 else "sent")
+
+    # Reserve symbols 1 to 13 of every subframe, then symbols 4 to 13, which start behind one
+    # timeline only, so that the lower entry on the shared narrowband gives up its claim
+    behind = case.grant(4, 14, slot=14, start=110)
+    ahead = case.grant(4, 13, slot=15, start=110)
+    case.reserve(4, subframes=range(10), symbols=range(1, SYMBOLS))
+    result = case.subframe(4, 110)
+    case.expect(result, behind, state="reserved", count=0)
+    case.expect(result, ahead, state="reserved", count=0)
+    case.require(not result.beats, "subframe with symbols 1 to 13 reserved sends")
+    case.reserve(4, subframes=range(10), symbols=range(4, SYMBOLS))
+    result = case.subframe(4, 111)
+    case.expect(result, behind, state="reserved", count=0)
+    case.expect(result, ahead, state="sent", count=1, symbols=(1, 2, 3))
+    case.reserve(4)
+    result = case.subframe(4, 112)
+    case.expect(result, behind, state="sent", count=1)
+    case.expect(result, ahead, state="lost", count=2, ended=True)
+    case.expect(case.subframe(4, 113), behind, state="sent", count=2, ended=True)
+
+    # Reserve only the symbols that a retuning timeline sends
+    case.reserve(0, subframes=(1,), symbols=range(4, SYMBOLS))
+    retuned = case.grant(0, 15, slot=16, start=140)
+    case.expect(case.subframe(0, 140), retuned, state="sent", retune=False, count=1)
+    result = case.subframe(0, 141)
+    case.expect(result, retuned, state="sent", retune=True, count=2, ended=True, symbols=())
+    case.require(not result.beats, "retuning timeline sends a reserved symbol")
+
+    # Step two cells at one subframe back to back, a fully reserved one next to a free one
+    case.reserve(2, period=40, subframes=(3,), symbols=range(SYMBOLS))
+    case.reserve(3, subframes=(4,), symbols=range(SYMBOLS))
+    marked = case.grant(2, 16, slot=17, start=3)
+    free = case.grant(3, 17, slot=18, start=3)
+    case.expect(case.subframe(2, 3), marked, state="reserved", count=0)
+    case.expect(case.subframe(3, 3), free, state="sent", count=1)
+    case.expect(case.subframe(2, 4), marked, state="sent", count=1)
+    case.expect(case.subframe(3, 4), free, state="reserved", count=1)
+    case.expect(case.subframe(2, 5), marked, state="sent", count=2, ended=True)
+    case.expect(case.subframe(3, 5), free, state="sent", count=2, ended=True)
+
+    # Start the symbol scan at the first open symbol, with none left to one timeline and then to both
+    late = case.grant(3, 18, slot=19, start=10)
+    early = case.grant(3, 19, slot=20, start=10)
+    case.reserve(3, subframes=(0,), symbols=(2, 3))
+    result = case.subframe(3, 10)
+    case.expect(result, late, state="sent", count=1, symbols=tuple(range(4, SYMBOLS)))
+    case.expect(result, early, state="sent", count=1, symbols=(1,) + tuple(range(4, SYMBOLS)))
+    case.reserve(3, subframes=(1,), symbols=range(2, SYMBOLS))
+    result = case.subframe(3, 11)
+    case.expect(result, late, state="reserved", count=1)
+    case.expect(result, early, state="sent", count=2, symbols=(1,))
+    case.reserve(3, subframes=(3,), symbols=range(1, SYMBOLS))
+    result = case.subframe(3, 13)
+    case.expect(result, late, state="reserved", count=1)
+    case.expect(result, early, state="reserved", count=2)
+    case.require(not result.beats, "subframe with symbols 1 to 13 reserved sends")
+    case.reserve(3)
+    result = case.subframe(3, 14)
+    case.expect(result, late, state="sent", count=2, symbols=tuple(range(2, SYMBOLS)))
+    case.expect(result, early, state="sent", count=3)
+    result = case.subframe(3, 15)
+    case.expect(result, late, state="sent", count=3, ended=True)
+    case.expect(result, early, state="sent", count=4, ended=True)
 
 
 def random_pattern(rng):
@@ -1671,14 +1772,14 @@ def final_traffic(case):
 
 
 # Patterns of the final workload: skipped DMRS, early and late symbols, a fully reserved
-# subframe and a subframe that leaves only symbol 0
+# subframe and a subframe that leaves only the symbols before 5
 WORKLOAD_PATTERNS = {
     0: dict(subframes=range(10), symbols=(3, 9)),
     1: dict(period=40, subframes=(20, 21, 23), symbols=(5, 6, 12, 13)),
     2: dict(subframes=(2,), symbols=range(SYMBOLS)),
     3: dict(subframes=range(6), symbols=(1, 2, 3, 4)),
     4: dict(period=40, subframes=(24, 25), symbols=range(7, SYMBOLS)),
-    5: dict(subframes=(1,), symbols=range(1, SYMBOLS)),
+    5: dict(subframes=(1,), symbols=range(5, SYMBOLS)),
 }
 
 

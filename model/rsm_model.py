@@ -164,6 +164,12 @@ class Reservation:
         return self.symbols if (self.subframes >> (n_abs % self.period)) & 1 else 0
 
 
+def fully_reserved(reserved_symbols, start_sym):
+    # Every symbol that a timeline can send, start_sym to 13, is reserved
+    wanted = ALL_SYMBOLS & ~((1 << start_sym) - 1)
+    return reserved_symbols & wanted == wanted
+
+
 @dataclass(frozen=True)
 class UeSettings:
     reps: int
@@ -370,11 +376,12 @@ class RsmModel:
                 entry.active = True
         active = [entry for entry in entries if entry.active]
 
-        # Check validity and reservation
+        # Check validity, and the reservation of each timeline from its start_sym
         invalid = (settings.invalid >> (n_abs % 10)) & 1
         reserved_symbols = self.reservations[cell].reserved_symbols(n_abs)
-        fully_reserved = reserved_symbols == ALL_SYMBOLS
-        valid = not invalid and not fully_reserved
+        hidden = {entry.index for entry in active
+                  if fully_reserved(reserved_symbols, entry.ue.start_sym)}
+        valid = {entry.index for entry in active if not invalid and entry.index not in hidden}
 
         # Hop
         narrowbands = {entry.index: self.hopped_nb(entry, settings, n_abs) for entry in active}
@@ -395,15 +402,14 @@ class RsmModel:
 
         # Claim narrowbands
         winners = {}
-        if valid:
-            for entry in active:
-                if entry.bound and not entry.discarded:
-                    winners.setdefault(narrowbands[entry.index], entry)
+        for entry in active:
+            if entry.index in valid and entry.bound and not entry.discarded:
+                winners.setdefault(narrowbands[entry.index], entry)
 
         # Count repetitions and find retuning
         retune = {}
         for entry in active:
-            if entry.discarded or not valid:
+            if entry.discarded or entry.index not in valid:
                 continue
             nb = narrowbands[entry.index]
             retune[entry.index] = entry.previous_nb is not None and entry.previous_nb != nb
@@ -429,7 +435,7 @@ class RsmModel:
                 state = "waiting"
             elif invalid:
                 state = "invalid"
-            elif not valid:
+            elif entry.index in hidden:
                 state = "reserved"
             elif not entry.bound:
                 state = "unbound"
@@ -609,6 +615,13 @@ def self_check(verbose=True):
     check("period 40 across the wrap", [pattern.reserved_symbols(n) for n in (10239, 0, 7, 17, 47)],
           [0x60, 0, 0x60, 0, 0x60])
     check("period 10 ignores bits 39:10", Reservation(10, (1 << 12) | (1 << 2), 5).reserved_symbols(12), 5)
+    check("period 10 repeats in each frame of 40",
+          [Reservation(10, 1, 7).reserved_symbols(n) for n in (10, 20, 30, 11)], [7, 7, 7, 0])
+    check("fully reserved from start_sym", [fully_reserved(0x3FFE, s) for s in (1, 2, 3, 4)],
+          [True] * 4)
+    check("partially reserved below start_sym", [fully_reserved(0x3FF0, s) for s in (1, 2, 3, 4)],
+          [False, False, False, True])
+    check("symbol 0 alone reserves nothing sent", fully_reserved(1, 1), False)
     final = RsmModel(entries=4, final=True)
     final.command([(TYPE_RESERVE << 60) | (2 << 56) | (ALL_SYMBOLS << 42) | (1 << 40) | (1 << 33)])
     check("RESERVE fields", final.reservations[2], Reservation(40, 1 << 33, ALL_SYMBOLS))

@@ -18,7 +18,9 @@ module rsm_reserve
   input  logic [5:0] step_sf40,
 
   // reservation of the stepping subframe
-  output logic step_reserved,
+  // Bit k of step_full is set when symbols k + 1 to 13 are all reserved, which makes the subframe
+  // fully reserved for a timeline whose start_sym is k + 1.
+  output logic [3:0] step_full,
   output logic [13:0] step_symbols
 );
 
@@ -26,21 +28,18 @@ module rsm_reserve
   logic [CELLS-1:0][39:0] subframes;
   logic [CELLS-1:0] period;
   logic [CELLS-1:0][13:0] symbols;
-  logic [CELLS-1:0] full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       subframes <= '0;
       period <= '0;
       symbols <= '0;
-      full <= '0;
     end else if (load) begin
       for (int c = 0; c < CELLS; c++) begin
         if (load_cell == 3'(c)) begin
           subframes[c] <= load_subframes;
           period[c] <= load_period;
           symbols[c] <= load_symbols;
-          full[c] <= &load_symbols;
         end
       end
     end
@@ -50,31 +49,31 @@ module rsm_reserve
   logic [39:0] cell_subframes;
   logic cell_period;
   logic [13:0] cell_symbols;
-  logic cell_full;
 
   always_ff @(posedge clk) begin
     cell_subframes <= '0;
     cell_period <= 1'b0;
     cell_symbols <= '0;
-    cell_full <= 1'b0;
     for (int c = 0; c < CELLS; c++) begin
       if (step_cell == 3'(c)) begin
         cell_subframes <= subframes[c];
         cell_period <= period[c];
         cell_symbols <= symbols[c];
-        cell_full <= full[c];
       end
     end
   end
 
-  // The scheduler reads these about 18 cycles after it sets step_sf10, so each stage is registered every cycle
-  // and needs no enable.
+  // The parser takes no packet from a SUBFRAME until its step is done, so the pattern and the cell stay put for
+  // the whole step. Each stage is therefore registered every cycle without an enable. Its outputs settle two
+  // cycles after step_sf10 and are sampled 16 cycles later.
   logic marked;
 
   assign marked = cell_period ? cell_subframes[step_sf40] : cell_subframes[{2'b00, step_sf10}];
 
   always_ff @(posedge clk) begin
-    step_reserved <= marked & cell_full;
+    for (int k = 0; k < 4; k++) begin
+      step_full[k] <= marked & (&(cell_symbols | 14'((1 << (k + 1)) - 1)));
+    end
     step_symbols <= marked ? cell_symbols : '0;
   end
 

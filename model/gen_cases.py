@@ -1700,6 +1700,65 @@ def reserve_edges(case):
     case.expect(result, early, state="sent", count=4, ended=True)
 
 
+def final_reset(case):
+    # Load patterns on three cells and run a timeline in each
+    case.set_cell(0, cell_id=201, blk_len=1)
+    case.set_cell(1, cell_id=202)
+    case.set_cell(2, cell_id=203, hop_offset=6)
+    case.set_ue(1, reps=20, nb=4, start_sym=1, rnti=0x7101)
+    case.set_ue(2, reps=20, nb=9, start_sym=2, rnti=0x7102)
+    case.set_ue(3, reps=20, nb=13, qam16=1, start_sym=3, rnti=0x7103, prb_num=4)
+    for slot, length in ((0, 1584), (1, 1440), (2, 1728)):
+        case.codeword(slot, length)
+    case.sync()
+    case.reserve(0, subframes=range(10), symbols=(3, 6, 10))
+    case.reserve(1, period=40, subframes=(1, 2), symbols=range(SYMBOLS))
+    case.reserve(2, subframes=(1,), symbols=range(2, 9))
+    first = case.grant(0, 1, slot=0, start=200)
+    second = case.grant(1, 2, slot=1, start=200)
+    third = case.grant(2, 3, slot=2, start=200)
+    open_first = tuple(s for s in range(1, SYMBOLS) if s not in (3, 6, 10))
+    for n_abs in (200, 201):
+        case.expect(case.subframe(0, n_abs), first, state="sent", symbols=open_first)
+        case.expect(case.subframe(1, n_abs), second, state="reserved" if n_abs == 201 else "sent")
+        case.expect(case.subframe(2, n_abs), third, state="sent",
+                    symbols=tuple(range(9 if n_abs == 201 else 3, SYMBOLS)))
+
+    # Cut a partially reserved subframe of cell 0 with a core reset
+    case.expect(case.subframe(0, 202), first, state="sent", symbols=open_first)
+    case.reset_core(1, length=6)
+
+    # Offer a RESERVE in the first cycle after the reset, then configure the cells again
+    case.reserve(2, subframes=(3,), symbols=range(SYMBOLS))
+    for cell, cell_id, settings in ((0, 201, dict(blk_len=1)), (1, 202, {}),
+                                    (2, 203, dict(hop_offset=6))):
+        case.set_cell(cell, cell_id=cell_id, **settings)
+    for slot, length in ((0, 1584), (1, 1440), (2, 1728)):
+        case.codeword(slot, length)
+    case.sync()
+    first = case.grant(0, 1, slot=0, start=203)
+    second = case.grant(1, 2, slot=1, start=241)
+    third = case.grant(2, 3, slot=2, start=203)
+    case.require((first, second, third) == (0, 1, 2), "window not empty after the core reset")
+    case.expect(case.subframe(0, 203), first, state="sent", count=1,
+                symbols=tuple(range(1, SYMBOLS)))
+    case.expect(case.subframe(1, 241), second, state="sent", count=1,
+                symbols=tuple(range(2, SYMBOLS)))
+    case.expect(case.subframe(2, 203), third, state="reserved", count=0)
+    case.expect(case.subframe(2, 204), third, state="sent", count=1)
+
+    # Reset the coder alone, which leaves every pattern in place
+    case.reserve(0, subframes=range(10), symbols=(5, 12))
+    case.reserve(1, period=40, subframes=(2,), symbols=range(SYMBOLS))
+    case.reset_coder(0, length=6)
+    case.expect(case.subframe(0, 205), first, state="sent", count=2,
+                symbols=tuple(s for s in range(1, SYMBOLS) if s not in (5, 12)))
+    case.expect(case.subframe(1, 242), second, state="reserved", count=1)
+    case.expect(case.subframe(2, 213), third, state="reserved", count=1)
+    case.expect(case.subframe(2, 214), third, state="sent", count=2)
+    case.end()
+
+
 def random_pattern(rng):
     period = rng.choice((10, 40))
     subframes = [subframe for subframe in range(period) if rng.random() < 0.4]
@@ -1791,6 +1850,7 @@ FINAL_SCENARIOS = {
     "final_reserve": final_reserve,
     "final_traffic": final_traffic,
     "final_workload": final_workload,
+    "final_reset": final_reset,
 }
 
 SCENARIOS = {

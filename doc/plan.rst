@@ -421,52 +421,155 @@ pins and the macro placement are those of the base.
 =====================  ====================================================
 Unit                   Change
 =====================  ====================================================
-``rsm_reserve``        new: the patterns of the six cells, and the pattern
-                       of the stepping cell for the scheduler
+``rsm_reserve``        new: the patterns of the six cells, and the
+                       reservation of the stepping subframe
 ``rsm_cmd_ingest``     decodes type 5 and registers the word for
                        ``rsm_reserve``
-``rsm_rep_sched``      takes ``n_abs mod 40`` from the remainder engine and
-                       folds a fully reserved subframe into the validity
+``rsm_rep_sched``      keeps ``n_abs mod 40`` from the remainder engine,
+                       registers the full flags with ``valid_sf``
+``rsm_window_entry``   masks its validity with the full flag of its
+                       ``start_sym``
 ``rsm_mapper``         skips the reserved symbols in its symbol scan
 ``rsm_pkg``            the subframe context carries the reserved symbols
 =====================  ====================================================
 
-Each cell's pattern is held in registers in ``rsm_reserve``: 40 subframe
-bits, the period bit, 14 symbol bits and a fully reserved flag, which is
-the AND of the symbol bits taken when the packet is loaded. That is 56 bits
-for each cell and 336 flops in all, loaded only by a RESERVE packet.
+Patterns
+~~~~~~~~
 
-The scheduler needs the pattern only at the end of the remainder steps, so
-the reservation is consulted through registers that settle long before it.
-``rsm_reserve`` registers the pattern of the cell named by the current
-SUBFRAME every cycle. The remainder engine passes a divisor of 40 two steps
-before it reaches 10, and the scheduler keeps that remainder as the index
-into a period of 40. ``rsm_reserve`` registers the selected subframe bit, and
-from it the fully reserved flag and the reserved symbols of this subframe,
-18 cycles ahead of their use. The flag enters the registered validity
-``valid_sf`` with the invalid bit, so the window entries see a fully
-reserved subframe as an invalid one and need no change. The reserved symbols
-go to the mapper in the subframe context.
+Each cell's pattern is held in registers in ``rsm_reserve``: 40 subframe
+bits, the period bit and 14 symbol bits, which makes 55 flops for each cell
+and 330 in all. A RESERVE packet loads them, and the core reset clears every
+one of them, because the interface requires that no cell has a pattern after
+a reset. The coder reset does not reach them. The RESERVE word that
+``rsm_cmd_ingest`` registers has its valid bit (``pattern_load``) cleared by
+the same reset, so a word taken just before the reset is not loaded after
+it.
+
+The period bit selects the index into the subframe bits: ``n_abs mod 40``
+with a period of 40, and ``n_abs mod 10`` with a period of 10. Bits 39:10 are
+therefore never read with a period of 10, and the pattern repeats in each
+frame.
+
+Reservation of the stepping subframe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler's remainder engine takes one cycle per compare-and-subtract
+step. For ``n_abs`` it starts at a divisor of 5120 and halves it in each of
+10 steps, so ``n_abs mod 40`` is left after the eighth step, at a divisor of
+40, and ``n_abs mod 10`` after the tenth. Ten steps for the start of the
+scrambling block and eight for ``cell_id mod 3`` follow before ``valid_sf``
+is registered. ``rsm_reserve`` registers the pattern of the stepping cell,
+and from it the selected subframe's reserved symbols and full flags.
+
+=====  ==============================================================
+Cycle  Event (counted from the cycle in which the scheduler takes the
+       SUBFRAME)
+=====  ==============================================================
+0      the scheduler takes the step, the cell is already registered
+8      ``n_abs mod 40`` registered
+10     ``n_abs mod 10`` registered
+12     reserved symbols and full flags of ``rsm_reserve`` settled
+28     ``valid_sf`` and the full flags registered in the scheduler
+29     the window entries update
+=====  ==============================================================
+
+The outputs of ``rsm_reserve`` are therefore stable for 16 cycles before
+they are sampled. In the first cycles of a step they combine the new cell's
+pattern with the previous step's remainders, and nothing reads them then.
+The reserved symbols go to the mapper in the subframe context, which the
+scheduler loads after the bind scan.
+
+The copy of the stepping cell's pattern follows the pattern registers in
+every cycle and has no enable. A RESERVE can never be loaded while a step
+runs, because the parser of ``rsm_cmd_ingest`` takes no packet after a
+SUBFRAME until the scheduler reports the step done, once the subframe's last
+beat has left the RE bus. A RESERVE offered during a step waits with
+``cmd_ready`` low, and the copy cannot mix two patterns. This ordering is
+also what makes a RESERVE apply from the next SUBFRAME of its cell.
+
+Fully reserved subframes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A subframe is fully reserved for a timeline when its symbols from the
+timeline's ``start_sym`` to 13 are all reserved. ``start_sym`` is a setting
+of the UE that each timeline copies at its grant, so the test is made in the
+window entries. ``rsm_reserve`` forms four full flags from the selected
+symbols, bit ``k`` set when symbols ``k + 1`` to 13 are reserved, and the
+scheduler registers them with ``valid_sf``. Each entry selects the flag of
+its own ``start_sym`` and masks ``valid_sf`` with it, so a fully reserved
+subframe is invalid for that entry alone: it does not count, does not
+request its narrowband and keeps its retuning history. This costs a
+4-to-1 multiplexer and a gate in each of the 48 entries.
+
+The flags are formed in the step from the stored symbols, not when the
+RESERVE is loaded, so the pattern registers hold only the packet's fields. A
+subframe with all 14 symbols reserved sets all four flags and is invalid for
+every entry of the cell.
+
+Symbol scan
+~~~~~~~~~~~
 
 The symbol scan of the mapper is the tight path: the eligibility of 16 list
-entries, their lowest index and the scan registers are one cycle. The
-reserved bits are kept out of that cone. They are registered one stage
-ahead, into a mask of the open symbols after the scanned one, and they set
-only the next value of the symbol counter and of the scan's end flag. That
-value is a priority encode of the registered mask, which runs beside the
-eligibility cone and meets it at the multiplexer that already selected the
-next symbol. A reserved symbol therefore costs no scan cycle, and the 18
-cycles of a narrowband-symbol and the 12 cycles to its first beat are kept.
+entries, their lowest index and the scan registers are one cycle. The scan
+starts at symbol 0 in every subframe, as in the base revision, and each list
+entry becomes eligible from its first symbol (``start_sym``, plus 2 when it
+retunes), so the start symbols act inside the eligibility cone and the
+reservation does not.
 
-The new logic is estimated at about 1,000 instances, which leaves most of
-the 8% (about 4,000 instances) that the floorplan allows for the drop
-unused. ``rsm_reserve`` is placed by the placer east of the window fence,
-between the scheduler's pick logic at the inner corner and the mapper along
-the south edge, so that the pattern wires to both stay short. No fence and no
-new pin are needed.
+The reserved bits are kept out of that cone. While the mapper sets up a
+subframe, the scan counter is loaded with the lowest open symbol, a priority
+encode of the inverted reserved symbols of the subframe context, and a mask
+of the open symbols above it is registered. When no symbol is open, the end
+flag is set at once and the subframe takes no scan cycle. Each later advance
+of the scan, under its existing advance enable, loads the counter with the
+lowest set bit of the mask and clears that bit, and sets the end flag when
+the mask is empty. A timeline whose symbols are all reserved from its first
+symbol on is then simply never eligible. The priority encode runs beside the
+eligibility cone and meets it at the multiplexer that already selected the
+next symbol, so a reserved symbol costs no scan cycle, and the 18 cycles of
+a narrowband-symbol and the 12 cycles to its first beat are kept. The advance
+enable now also loads the 14 mask flops, and that load must be counted in the
+tight path when the final revision is timed.
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+The new logic is estimated at about 1,200 instances, of which about 200 are
+the multiplexers of the window entries. That leaves most of the 8% (about
+4,000 instances) that the floorplan allows for the drop unused.
+``rsm_reserve`` is placed by the placer east of the window fence, between
+the scheduler's pick logic at the inner corner and the mapper along the
+south edge, so that the pattern wires to both stay short. The four full
+flags reach the entries from a register in the scheduler, like
+``valid_sf``. No fence and no new pin are needed.
+
+Verification of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The final cases are generated by ``model/gen_cases.py --final`` from the
 model with its final option into ``tests/cases_final/``. Because a
 testbench takes at most twelve runs, the final bench runs each final case
 after a base case in the same run (``+then=NAME``), with a core reset
 between them, and every base case keeps its own run.
+
+=================================================  ================================================
+Run                                                Final case covers
+=================================================  ================================================
+``test=workload +then=final_workload``             patterns on all six cells while
+                                                   ``symbol_cycles`` and ``first_re_cycles`` are
+                                                   measured
+``test=config +stall=random +then=final_traffic``  random patterns loaded between the subframes of
+                                                   twelve timelines, a core reset in mid-traffic
+                                                   that clears a fully reserving pattern
+``test=reset_core +then=final_reset``              a core reset that cuts a partially reserved
+                                                   subframe with patterns on three cells, a RESERVE
+                                                   in the first cycle after it, a coder reset alone
+                                                   that keeps every pattern
+``test=scramble +then=final_reserve``              DMRS and retuning symbols, fully reserved first
+                                                   subframes, pattern changes, both periods and the
+                                                   wrap, a RESERVE offered in every cycle of its
+                                                   cell's step, a period of 10 from ``n_abs`` 10 to
+                                                   39, full flags per ``start_sym`` and the claim,
+                                                   two cells at one subframe, the scan from the
+                                                   first open symbol
+=================================================  ================================================

@@ -252,3 +252,108 @@ Function check findings
        cycles earlier, which the interface allows, and stays a survivor.
        No test was added and the design is unchanged.
      - sign-off ``mutants``: 27 of 30 and 17 of 20 in control logic
+
+Review of the final revision's plan
+-----------------------------------
+
+The final revision's plan and the interface's RESERVE sections were read
+against the requirements by readers who had no part in them and did not see
+the RTL. Each finding was then worked through the RTL patch, the model and
+the cases, and the fix says whether the fault was in the implementation or
+only in the plan's text. In every case the plan was rewritten to match the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A RESERVE for cell 2, taken while cell 2 steps subframe 5, makes
+       subframe 5 invalid, and a copy of the pattern taken in two registers
+       can mix an old and a new pattern.
+     - serious
+     - Only in the plan. The command parser takes no packet after a
+       SUBFRAME until its step is done, so the RESERVE waits with
+       ``cmd_ready`` low and is loaded after the subframe has been sent.
+       The plan states this ordering, which is why the copy needs no
+       capture. The RTL is unchanged.
+     - ``test=scramble +then=final_reserve``: a RESERVE for the stepping
+       cell offered in every cycle of two steps, the second over an old
+       pattern that marks subframe 5 with symbol 0
+   * - D2
+     - A period of 10 indexed by ``n_abs mod 40``: subframe 0 marked is not
+       reserved at ``n_abs`` = 10, and bits 39:10 are read.
+     - serious
+     - Only in the plan. The RTL selects by ``n_abs mod 10`` when the period
+       bit is 0. The plan states the index for each period.
+     - ``final_reserve``: a period of 10 with bit 0 and bits 39:10 set, from
+       ``n_abs`` 10 to 39
+   * - D3
+     - Symbols 1 to 13 reserved in every subframe of a timeline with
+       ``start_sym`` 1: no subframe is fully reserved, and the timeline is
+       counted through subframes without a single RE until it ends.
+     - serious
+     - In the implementation, as the interface specified it. A subframe is
+       now fully reserved for a timeline when its symbols from the
+       timeline's ``start_sym`` to 13 are reserved. ``start_sym`` is a UE
+       setting that each timeline copies at its grant, so the rule applies
+       per timeline: ``rsm_reserve`` forms four full flags and each window
+       entry masks its validity with the flag of its ``start_sym``. The
+       interface, the model, the RTL patch and the cases are changed.
+     - ``final_reserve``: symbols 1 to 13 reserved; symbols 4 to 13 with
+       timelines of ``start_sym`` 1 and 4 on one narrowband; a retuning
+       timeline whose sent symbols are all reserved. The earlier patch
+       fails this run.
+   * - D4
+     - The plan's lead of 18 cycles does not follow from the remainder
+       engine. At one cycle per step the flag would arrive with the invalid
+       bit, and one more stage would give cell 1 the flag of cell 0 at the
+       same subframe.
+     - moderate
+     - Only in the plan. The engine takes one cycle per step, and the
+       remainders of the block start and of ``cell_id`` follow the
+       remainder of ``n_abs`` for 18 steps. The plan gives the cycle of each
+       signal: the reservation settles in cycle 12 of the step and is
+       sampled in cycle 28.
+     - ``final_reserve``: two cells stepped back to back at one subframe,
+       one fully reserved and one free, in both orders
+   * - D5
+     - The first symbol of a subframe is never skipped. With ``start_sym``
+       2 and symbols 2 and 3 reserved, symbol 2 is sent; with symbols 2 to
+       13 reserved, symbol 2 or, from an empty encode, symbol 0 is sent.
+     - moderate
+     - Only in the plan. The scan starts at the lowest open symbol, loaded
+       while the subframe is set up, and sets its end flag at once when no
+       symbol is open. The start symbols act in the eligibility cone. The
+       plan describes the first value, the end flag and the update under
+       the advance enable, and counts the enable's added load in the tight
+       path.
+     - ``final_reserve``: timelines of ``start_sym`` 2 and 1 with symbols 2
+       and 3, 2 to 13, and 1 to 13 reserved
+   * - D6
+     - The pattern registers are loaded only by a RESERVE, so a core reset
+       keeps a pattern that L2 no longer sends, and the registers are
+       unknown after power-up.
+     - moderate
+     - Only in the plan. The core reset clears all 330 pattern flops and the
+       valid bit of the registered RESERVE word. The plan states the reset.
+     - ``test=config +stall=random +then=final_traffic`` and
+       ``final_reset``: a core reset in mid-traffic, after which no pattern
+       remains. Both fail an RTL that keeps the patterns over a core reset.
+   * - D7
+     - No final case applies a core reset while a pattern is loaded, so an
+       RTL whose core reset keeps the patterns, or whose coder reset clears
+       them, passes every run.
+     - moderate
+     - In part. ``final_traffic`` already cut a subframe with a core reset
+       while a pattern was loaded, and fails the first RTL. No case loaded
+       patterns across a coder reset, offered a RESERVE right after a reset
+       or cut a partially reserved subframe. The new case ``final_reset``
+       does all three and runs after ``reset_core``.
+     - ``test=reset_core +then=final_reset``. It fails an RTL whose
+       patterns are also cleared by the coder reset.

@@ -286,16 +286,16 @@ diff -ruN a/rtl/rsm_window_entry.sv b/rtl/rsm_window_entry.sv
    logic starts_now;
    logic active_next;
    logic [3:0] nb_next;
-@@ -98,6 +100,9 @@
- 
-   assign step_here = this_cell;
-   assign starts_now = !active & (start == step_n_abs);
-+
-+  // Treat a subframe whose symbols from start_sym on are all reserved as invalid for this timeline
-+  assign valid_here = step_valid_sf & !step_full_sf[2'(start_sym - 3'd1)];
+@@ -101,6 +103,9 @@
    assign active_next = active | starts_now;
    assign nb_next = hop_en ? nb_first + step_hop_add : nb_first;
  
++  // Treat a subframe whose symbols from start_sym on are all reserved as invalid for this timeline
++  assign valid_here = step_valid_sf & !step_full_sf[2'(start_sym - 3'd1)];
++
+   // entry state
+   always_ff @(posedge gated_clk) begin
+     if (!rst_n) begin
 @@ -125,8 +130,8 @@
        end
      end else if (step_update & step_here) begin

@@ -218,8 +218,8 @@ Own findings
        never contend in practice; bank arbitration stays round-robin.
      - ``test=workload`` (``symbol_cycles`` = 18 with slots of one bank)
 
-Function check findings
------------------------
+Findings after the first whole run
+----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +230,22 @@ Function check findings
      - Severity
      - Fix
      - Covered by
+   * - F1
+     - The raw resets gated ``cmd_ready``, ``cw_ready`` and ``re_valid`` and
+       reached the codeword FIFO's write side through the handshake, an
+       unsynchronized path that sign-off took on its written reason alone
+       (crossing scheme ``other``) and that needed a bound of its own in the
+       constraints.
+     - moderate
+     - The synchronizer stages clear asynchronously and release on the
+       clock, a third synchronizer carries ``rst_core_n`` to ``clk_coder``,
+       and the ports are gated only by the synchronized resets. The raw
+       resets reach nothing but the synchronizers, so the ``other`` crossing
+       and the reset bound are removed.
+     - ``test=reset_core`` and ``test=reset_coder``: each reset in the cycle
+       of a command word, a codeword header and a beat, the word offered
+       again from the first cycle after release; sign-off ``crossings``;
+       ``scripts/check_ports.py``
    * - F2
      - The first-RE latency was checked by counters and an assertion inside
        the mapper. The count ended at the mapper's beat register, one
@@ -252,6 +268,42 @@ Function check findings
        cycles earlier, which the interface allows, and stays a survivor.
        No test was added and the design is unchanged.
      - sign-off ``mutants``: 27 of 30 and 17 of 20 in control logic
+   * - F3
+     - The test set runs the four-state reset simulation in Icarus, but the
+       CI script did not install Icarus, so a machine without it failed the
+       set.
+     - minor
+     - The CI script installs every package whose tool is missing,
+       ``iverilog`` among them.
+     - CI
+   * - F5
+     - The same RTL and flow placed at +17.7 ps in a working build folder
+       and at +18.2 and +20.8 ps in two clean clones, at four threads. Two
+       more clones spread from +11.4 to +34.5 ps.
+     - moderate
+     - Synthesis numbered its internal nets in a different order on every
+       run: ``splitnets`` adds wires in the order of their memory
+       addresses, and ``rename -enumerate`` then numbers them in that order.
+       The nets' order in the database then steered global placement. A
+       ``sort`` ahead of the numbering makes the netlist repeat byte for
+       byte, and every later stage with it. Each stage now runs again on a
+       content stamp of its inputs, settings and tool versions, and Yosys
+       runs on the pinned thread count.
+     - two clones at two and four threads, in folders of different paths:
+       identical netlists, databases and placed slack (+17.8 ps)
+   * - F6
+     - The worst setup path of r13 (-16.4 ps at SS) ran from ``cmd_valid``
+       through the queue's write logic into ``u_ingest.queue[25]_reg``,
+       although every port was to have its first register at the pin.
+       ``cw_valid`` and ``cw_last`` also passed logic before the FIFO.
+     - serious
+     - The command and codeword inputs go into plain flops at the pin. The
+       command queue holds three words and the FIFO closes at 14 words, for
+       the word in flight. One word can be accepted behind a SUBFRAME word
+       and waits for the subframe. ``re_ready`` only opens the output
+       register's load.
+     - every run (bench check on the packet after a SUBFRAME);
+       ``scripts/check_ports.py`` in ``make test``
 
 Review of the final revision's plan
 -----------------------------------

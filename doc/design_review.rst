@@ -330,8 +330,9 @@ RTL.
        can mix an old and a new pattern.
      - serious
      - Only in the plan. The command parser takes no packet after a
-       SUBFRAME until its step is done, so the RESERVE waits with
-       ``cmd_ready`` low and is loaded after the subframe has been sent.
+       SUBFRAME until its step is done, so the RESERVE waits in the
+       command queue or with ``cmd_ready`` low and is loaded after the
+       subframe has been sent.
        The plan states this ordering, which is why the copy needs no
        capture. The RTL is unchanged.
      - ``test=scramble +then=final_reserve``: a RESERVE for the stepping

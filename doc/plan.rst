@@ -507,7 +507,8 @@ The copy of the stepping cell's pattern follows the pattern registers in
 every cycle and has no enable. A RESERVE can never be loaded while a step
 runs, because the parser of ``rsm_cmd_ingest`` takes no packet after a
 SUBFRAME until the scheduler reports the step done, once the subframe's last
-beat has left the RE bus. A RESERVE offered during a step waits with
+beat has left the RE bus. A RESERVE offered during a step waits in the
+command queue, where one word can follow the SUBFRAME word, or with
 ``cmd_ready`` low, and the copy cannot mix two patterns. This ordering is
 also what makes a RESERVE apply from the next SUBFRAME of its cell.
 

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
 --- a/rtl/rsm.sv
 +++ b/rtl/rsm.sv
-@@ -140,6 +140,11 @@
+@@ -151,6 +151,11 @@
    logic [1:0] step_blk_len;
    logic [9:0] step_invalid;
    logic step_done;
@@ -13,7 +13,7 @@ diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
  
    rsm_cmd_ingest u_ingest (
      .clk(clk_core),
-@@ -170,7 +175,33 @@
+@@ -181,7 +186,33 @@
      .step_hop_int(step_hop_int),
      .step_blk_len(step_blk_len),
      .step_invalid(step_invalid),
@@ -48,7 +48,7 @@ diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
    );
  
    // repetition scheduler
-@@ -208,6 +239,10 @@
+@@ -219,6 +250,10 @@
      .step_blk_len(step_blk_len),
      .step_invalid(step_invalid),
      .step_done(step_done),
@@ -85,7 +85,7 @@ diff -ruN a/rtl/rsm_cmd_ingest.sv b/rtl/rsm_cmd_ingest.sv
  
    typedef enum logic [2:0] {
      HEAD,
-@@ -195,6 +203,7 @@
+@@ -211,6 +219,7 @@
        state <= HEAD;
        grant_valid <= 1'b0;
        step_valid <= 1'b0;
@@ -93,7 +93,7 @@ diff -ruN a/rtl/rsm_cmd_ingest.sv b/rtl/rsm_cmd_ingest.sv
        for (int c = 0; c < 6; c++) begin
          cell_id[c] <= 9'd0;
          hop_offset[c] <= 4'd0;
-@@ -206,6 +215,7 @@
+@@ -222,6 +231,7 @@
      end else begin
        grant_valid <= 1'b0;
        step_valid <= 1'b0;
@@ -101,7 +101,7 @@ diff -ruN a/rtl/rsm_cmd_ingest.sv b/rtl/rsm_cmd_ingest.sv
        case (state)
          HEAD: begin
            if (have_word) begin
-@@ -244,6 +254,14 @@
+@@ -260,6 +270,14 @@
                  ue_first <= word;
                  state <= state_t'(word_last ? HEAD : UE_SECOND);
                end
@@ -319,7 +319,7 @@ diff -ruN a/rtl/rsm_window_entry.sv b/rtl/rsm_window_entry.sv
 diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
 --- a/tb/rsm_tb.sv
 +++ b/tb/rsm_tb.sv
-@@ -80,6 +80,7 @@
+@@ -81,6 +81,7 @@
    logic [191:0] expect_list [EXPECT_DEPTH];
    logic [64:0] coder_queue [QUEUE_DEPTH];
    string test_name = "";
@@ -327,7 +327,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    string stall_mode = "none";
    int coder_gap = 0;
    int stim_count = 0;
-@@ -160,6 +161,11 @@
+@@ -161,6 +162,11 @@
      forever #(coder_period_ns / 2.0) clk_coder = ~clk_coder;
    end
  
@@ -339,7 +339,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    // Load the case files
    function automatic void load_case();
      int file;
-@@ -169,8 +175,8 @@
+@@ -170,8 +176,8 @@
      string stim_path;
      string expect_path;
  
@@ -350,7 +350,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      file = $fopen(stim_path, "r");
      if (file == 0) begin
        fail({"cannot open ", stim_path});
-@@ -471,6 +477,23 @@
+@@ -511,6 +517,23 @@
      progress($sformatf("FIGURE first_re_cycles %0d", rsm_first_re_pkg::worst_cycles));
    endfunction
  
@@ -374,7 +374,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    task automatic finish_run();
      if (queue_head != queue_tail)
        progress($sformatf("note: %0d codeword words still queued at the end",
-@@ -506,6 +529,7 @@
+@@ -546,6 +569,7 @@
      void'($value$plusargs("stall=%s", stall_mode));
      void'($value$plusargs("cwgap=%d", coder_gap));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -382,7 +382,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      if (stall_mode != "none" && stall_mode != "random" && stall_mode != "long")
        fail({"unknown stall pattern ", stall_mode});
      if (!run_failed)
-@@ -525,6 +549,11 @@
+@@ -565,6 +589,11 @@
        core_released = 1'b1;
  
        run_stimulus();

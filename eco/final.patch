@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
 --- a/rtl/rsm.sv
 +++ b/rtl/rsm.sv
-@@ -140,6 +140,11 @@
+@@ -151,6 +151,11 @@
    logic [1:0] step_blk_len;
    logic [9:0] step_invalid;
    logic step_done;
@@ -13,7 +13,7 @@ diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
  
    rsm_cmd_ingest u_ingest (
      .clk(clk_core),
-@@ -170,7 +175,33 @@
+@@ -181,7 +186,33 @@
      .step_hop_int(step_hop_int),
      .step_blk_len(step_blk_len),
      .step_invalid(step_invalid),
@@ -29,7 +29,7 @@ diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
 +  // NR coexistence reservation
 +  logic [3:0] step_sf10;
 +  logic [5:0] step_sf40;
-+  logic step_reserved;
++  logic [3:0] step_reserved_full;
 +  logic [13:0] step_reserved_symbols;
 +
 +  rsm_reserve u_reserve (
@@ -43,18 +43,18 @@ diff -ruN a/rtl/rsm.sv b/rtl/rsm.sv
 +    .step_cell(step_cell),
 +    .step_sf10(step_sf10),
 +    .step_sf40(step_sf40),
-+    .step_reserved(step_reserved),
++    .step_full(step_reserved_full),
 +    .step_symbols(step_reserved_symbols)
    );
  
    // repetition scheduler
-@@ -208,6 +239,10 @@
+@@ -219,6 +250,10 @@
      .step_blk_len(step_blk_len),
      .step_invalid(step_invalid),
      .step_done(step_done),
 +    .step_sf10(step_sf10),
 +    .step_sf40(step_sf40),
-+    .step_reserved(step_reserved),
++    .step_reserved_full(step_reserved_full),
 +    .step_reserved_symbols(step_reserved_symbols),
      .query_slot(query_slot),
      .query_state(query_state),
@@ -85,7 +85,7 @@ diff -ruN a/rtl/rsm_cmd_ingest.sv b/rtl/rsm_cmd_ingest.sv
  
    typedef enum logic [2:0] {
      HEAD,
-@@ -195,6 +203,7 @@
+@@ -211,6 +219,7 @@
        state <= HEAD;
        grant_valid <= 1'b0;
        step_valid <= 1'b0;
@@ -93,7 +93,7 @@ diff -ruN a/rtl/rsm_cmd_ingest.sv b/rtl/rsm_cmd_ingest.sv
        for (int c = 0; c < 6; c++) begin
          cell_id[c] <= 9'd0;
          hop_offset[c] <= 4'd0;
-@@ -206,6 +215,7 @@
+@@ -222,6 +231,7 @@
      end else begin
        grant_valid <= 1'b0;
        step_valid <= 1'b0;
@@ -101,7 +101,7 @@ diff -ruN a/rtl/rsm_cmd_ingest.sv b/rtl/rsm_cmd_ingest.sv
        case (state)
          HEAD: begin
            if (have_word) begin
-@@ -244,6 +254,14 @@
+@@ -260,6 +270,14 @@
                  ue_first <= word;
                  state <= state_t'(word_last ? HEAD : UE_SECOND);
                end
@@ -200,13 +200,13 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
 +  // reservation of the stepping subframe, from rsm_reserve
 +  output logic [3:0] step_sf10,
 +  output logic [5:0] step_sf40,
-+  input  logic step_reserved,
++  input  logic [3:0] step_reserved_full,
 +  input  logic [13:0] step_reserved_symbols,
 +
    // slot control in the codeword store
    output logic [5:0] query_slot,
    input  logic [1:0] query_state,
-@@ -118,6 +124,7 @@
+@@ -118,9 +124,11 @@
    logic [1:0] blk_len;
    logic [9:0] invalid;
    logic [3:0] sf10;
@@ -214,7 +214,19 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
    logic [3:0] blk_sf10;
    logic [1:0] crs_shift;
    logic valid_sf;
-@@ -321,6 +328,9 @@
++  logic [3:0] full_sf;
+   logic [3:0] hop_add;
+ 
+   // remainder engine
+@@ -196,6 +204,7 @@
+       .step_cell(step_cell_q),
+       .step_n_abs(n_abs),
+       .step_valid_sf(valid_sf),
++      .step_full_sf(full_sf),
+       .step_hop_add(hop_add),
+       .bind_set(bind_set[e]),
+       .drop_set(drop_set[e]),
+@@ -321,6 +330,9 @@
    // remainder step
    assign mod_reduced = (mod_value >= mod_divisor) ? mod_value - mod_divisor : mod_value;
  
@@ -224,7 +236,7 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
    // hop of this subframe
    logic [1:0] hop_index;
    assign hop_index = 2'(n_abs >> hop_int) & (hop_four ? 2'd3 : 2'd1);
-@@ -372,10 +382,14 @@
+@@ -372,10 +384,14 @@
          end
  
          // n_abs mod 10, then the block start mod 10, then cell_id mod 3
@@ -239,16 +251,15 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
            if (mod_count == 4'd0) begin
              sf10 <= mod_reduced[3:0];
              mod_value <= n_abs & ~((14'd1 << blk_len) - 14'd1);
-@@ -404,7 +418,7 @@
-           mod_count <= mod_count - 4'd1;
+@@ -405,6 +421,7 @@
            if (mod_count == 4'd0) begin
              crs_shift <= mod_reduced[1:0];
--            valid_sf <= !invalid[sf10];
-+            valid_sf <= !invalid[sf10] & !step_reserved;
+             valid_sf <= !invalid[sf10];
++            full_sf <= step_reserved_full;
              hop_add <= (hop_index[0] ? hop_offset : 4'd0) + (hop_index[1] ? {hop_offset[2:0], 1'b0} : 4'd0);
              step_update <= 1'b1;
              state <= UPDATE;
-@@ -485,6 +499,7 @@
+@@ -485,6 +502,7 @@
            sf_info.blk_sf10 <= blk_sf10;
            sf_info.cell_id <= cell_id;
            sf_info.crs_shift <= crs_shift;
@@ -256,10 +267,59 @@ diff -ruN a/rtl/rsm_rep_sched.sv b/rtl/rsm_rep_sched.sv
            scan <= SCAN_LIST;
            state <= LIST_WAIT;
          end
+diff -ruN a/rtl/rsm_window_entry.sv b/rtl/rsm_window_entry.sv
+--- a/rtl/rsm_window_entry.sv
++++ b/rtl/rsm_window_entry.sv
+@@ -23,6 +23,7 @@
+   input  logic [2:0] step_cell,
+   input  logic [13:0] step_n_abs,
+   input  logic step_valid_sf,
++  input  logic [3:0] step_full_sf,
+   input  logic [3:0] step_hop_add,
+ 
+   // bind scan and end of subframe
+@@ -63,6 +64,7 @@
+   logic ending;
+ 
+   logic step_here;
++  logic valid_here;
+   logic starts_now;
+   logic active_next;
+   logic [3:0] nb_next;
+@@ -101,6 +103,9 @@
+   assign active_next = active | starts_now;
+   assign nb_next = hop_en ? nb_first + step_hop_add : nb_first;
+ 
++  // Treat a subframe whose symbols from start_sym on are all reserved as invalid for this timeline
++  assign valid_here = step_valid_sf & !step_full_sf[2'(start_sym - 3'd1)];
++
+   // entry state
+   always_ff @(posedge gated_clk) begin
+     if (!rst_n) begin
+@@ -125,8 +130,8 @@
+       end
+     end else if (step_update & step_here) begin
+       active <= active_next;
+-      counted <= active_next & step_valid_sf;
+-      ending <= active_next & step_valid_sf & (remaining == 12'd1);
++      counted <= active_next & valid_here;
++      ending <= active_next & valid_here & (remaining == 12'd1);
+     end else begin
+       if (bind_set) begin
+         bound <= 1'b1;
+@@ -159,7 +164,7 @@
+       retune <= 1'b0;
+     end else begin
+       nb_now <= nb_next;
+-      if (step_valid_sf) begin
++      if (valid_here) begin
+         remaining <= remaining - 12'd1;
+         retune <= has_previous & (nb_next != nb_previous);
+         nb_previous <= nb_next;
 diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
 --- a/tb/rsm_tb.sv
 +++ b/tb/rsm_tb.sv
-@@ -80,6 +80,7 @@
+@@ -81,6 +81,7 @@
    logic [191:0] expect_list [EXPECT_DEPTH];
    logic [64:0] coder_queue [QUEUE_DEPTH];
    string test_name = "";
@@ -267,7 +327,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    string stall_mode = "none";
    int coder_gap = 0;
    int stim_count = 0;
-@@ -160,6 +161,11 @@
+@@ -161,6 +162,11 @@
      forever #(coder_period_ns / 2.0) clk_coder = ~clk_coder;
    end
  
@@ -279,7 +339,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    // Load the case files
    function automatic void load_case();
      int file;
-@@ -169,8 +175,8 @@
+@@ -170,8 +176,8 @@
      string stim_path;
      string expect_path;
  
@@ -290,9 +350,9 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      file = $fopen(stim_path, "r");
      if (file == 0) begin
        fail({"cannot open ", stim_path});
-@@ -449,6 +455,23 @@
-     end
-   endtask
+@@ -511,6 +517,23 @@
+     progress($sformatf("FIGURE first_re_cycles %0d", rsm_first_re_pkg::worst_cycles));
+   endfunction
  
 +  // Run a second case in the same run, after a core reset between packets, because a testbench
 +  // takes at most twelve runs
@@ -314,7 +374,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    task automatic finish_run();
      if (queue_head != queue_tail)
        progress($sformatf("note: %0d codeword words still queued at the end",
-@@ -483,6 +506,7 @@
+@@ -546,6 +569,7 @@
      void'($value$plusargs("stall=%s", stall_mode));
      void'($value$plusargs("cwgap=%d", coder_gap));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -322,7 +382,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      if (stall_mode != "none" && stall_mode != "random" && stall_mode != "long")
        fail({"unknown stall pattern ", stall_mode});
      if (!run_failed)
-@@ -502,6 +526,11 @@
+@@ -565,6 +589,11 @@
        core_released = 1'b1;
  
        run_stimulus();

@@ -1,0 +1,35 @@
+# Path-group table of a database, for comparing runs and revisions
+# Reads GROUP_DB (with GROUP_SPEF when given, else placement parasitics), the functional constraints and the flow's
+# path groups, adds the mapper's symbol scan as a group of its own, and writes the table to GROUP_REPORT: setup at
+# SS, hold at FF and SS.
+source flow/setup.tcl
+read_two_corners
+read_db $::env(GROUP_DB)
+set_parasitics
+if {$::env(GROUP_SPEF) ne ""} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FUNC_SDC)
+
+# The symbol scan of the mapper, which the final revision's skip mask feeds
+set scan_registers [get_cells -quiet {u_mapper.scan_symbol* u_mapper.scan_from* u_mapper.scan_done* u_mapper.cand_* \
+  u_mapper.open_after*}]
+if {![llength $scan_registers]} {
+  error "no symbol scan register found in $::env(GROUP_DB)"
+}
+group_path -name symbol_scan -to [get_pins -of_objects $scan_registers -filter "direction == input"]
+define_groups
+
+if {$::env(GROUP_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(GROUP_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
+set report [open $::env(GROUP_REPORT) w]
+report_groups $report "Path groups of $::env(GROUP_DB), functional constraints"
+puts $report "Symbol scan registers: [llength $scan_registers]"
+close $report
+puts [read [open $::env(GROUP_REPORT)]]

@@ -333,6 +333,26 @@ against 365 um from the west-edge pin that r13 used, where insertion reached
 on the west edge in the middle of the codeword band, next to the FIFO's
 write side.
 
+The 300 ps has not been reached. Three changes were tried on one placement
+(r14 trials, mean register arrival at SS after the tree):
+
+================================================  =============
+Change                                            Insertion
+================================================  =============
+clock pin on the west edge, LVT buffers (r13)      451 ps
+clock pin below the centroid, LVT buffers          447 ps
+the same with SLVT buffers                         386 ps
+the same with sink clusters of 30 within 60 um     386 ps
+================================================  =============
+
+Moving the pin gave nothing, because the delay is set by the tree's depth
+and not by its wire: the 181 clock gates form a tree of their own, and each
+gated branch (an ICG and its subtree) is stacked behind it, six H-tree
+levels deep for the ungated registers that are balanced against them. The
+next step is an own trunk to each arm with the gates on it. At 400 ps the
+OCV on the clock paths takes about 10 ps more of each path than the budget
+assumed, which the repair margins carry.
+
 Both trees are built with M5 wire parasitics and SLVT buffers (``BUFx4`` to
 ``BUFx12``), which took the mean insertion at SS after the tree from 447 to
 386 ps against LVT buffers on one placement, with the clock gates of the window entries, lanes and bank

@@ -433,6 +433,12 @@ Scan
 are 1, and both clocks run at 100 MHz. ``scan_out`` is 0 in functional mode
 of the unstitched netlist.
 
+While ``scan_mode`` is high, the synchronized resets are held released, so
+the ports and registers do not see ``rst_core_n`` or ``rst_coder_n`` and an
+asserted reset pin does not pull ``cmd_ready``, ``cw_ready`` or ``re_valid``
+low. A reset pin that is still low when ``scan_mode`` returns to 0 acts from
+that moment as a normal reset.
+
 Final revision: NR coexistence reservation
 ------------------------------------------
 

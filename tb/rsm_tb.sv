@@ -35,6 +35,7 @@ module rsm_tb;
   logic clk_coder = 1'b0;
   logic rst_core_n = 1'b1;
   logic rst_coder_n = 1'b1;
+  logic scan_mode = 1'b0;
 
   // Design ports
   logic cmd_valid = 1'b0;
@@ -71,7 +72,7 @@ module rsm_tb;
     .re_tag(re_tag),
     .re_ready(re_ready),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -565,6 +566,10 @@ module rsm_tb;
       core_released = 1'b1;
 
       run_stimulus();
+      if (test_name == "reset_core" && !run_failed) begin
+        check_scan_reset(1'b1);
+        check_scan_reset(1'b0);
+      end
       finish_run();
     end
   end
@@ -654,7 +659,7 @@ module rsm_tb;
   // Judge cw_ready only against a reset that was already low at the falling edge before, since
   // rst_core_n can change at the same instant as a rising edge of clk_coder.
   always @(negedge clk_coder)
-    reset_before_coder_edge = reset_seen && (!rst_coder_n || !rst_core_n);
+    reset_before_coder_edge = reset_seen && !scan_mode && (!rst_coder_n || !rst_core_n);
 
   always @(posedge clk_coder) begin
     if (reset_before_coder_edge && (!rst_coder_n || !rst_core_n) && cw_ready)
@@ -781,7 +786,7 @@ module rsm_tb;
       ready_dropped = 1'b1;
 
     // Check port behavior in reset
-    if (reset_seen && !rst_core_n) begin
+    if (reset_seen && !rst_core_n && !scan_mode) begin
       if (cmd_ready)
         report_error("cmd_ready high during core reset");
       if (re_valid)
@@ -938,5 +943,67 @@ module rsm_tb;
     if (edge_armed && edge_port == EDGE_CW && cw_valid && cw_ready)
       fire_reset_edge();
   end
+
+  // Reset pins in scan mode
+
+  localparam int SCAN_HOLD_CYCLES = 8;
+  localparam int SCAN_READY_LIMIT = 200;
+
+  // Wait for both ready outputs, and count a miss as an error
+  task automatic wait_both_ready(input string when);
+    int waited = 0;
+
+    while (!(cmd_ready && cw_ready) && waited < SCAN_READY_LIMIT) begin
+      core_tick();
+      waited++;
+    end
+    if (!(cmd_ready && cw_ready))
+      report_error($sformatf("%s: cmd_ready %b cw_ready %b after %0d cycles", when, cmd_ready,
+                             cw_ready, waited));
+  endtask
+
+  // Pull one reset pin low under scan_mode, then leave scan_mode with the pin still low
+  task automatic check_scan_reset(input bit core);
+    string pin = core ? "rst_core_n" : "rst_coder_n";
+
+    wait_both_ready({"before ", pin, " in scan mode"});
+    progress($sformatf("[%0d] scan_mode high, %s low for %0d cycles", cycle, pin,
+                       SCAN_HOLD_CYCLES));
+    scan_mode = 1'b1;
+    wait_core_cycles(2);
+
+    // hold the pin with both ports open
+    if (core)
+      rst_core_n = 1'b0;
+    else
+      rst_coder_n = 1'b0;
+    #(EDGE_PROBE_NS);
+    for (int count = 0; count <= SCAN_HOLD_CYCLES; count++) begin
+      if (!cmd_ready || !cw_ready) begin
+        report_error($sformatf("%s low in scan mode: cmd_ready %b cw_ready %b", pin, cmd_ready,
+                               cw_ready));
+        break;
+      end
+      if (count < SCAN_HOLD_CYCLES)
+        core_tick();
+    end
+
+    // Leave scan mode with the pin still low. Its synchronizer was cleared all along, so the
+    // reset acts at once.
+    scan_mode = 1'b0;
+    #(EDGE_PROBE_NS);
+    if (cw_ready || cmd_ready != !core)
+      report_error($sformatf("%s low, no reset after scan_mode fell: cmd_ready %b cw_ready %b",
+                             pin, cmd_ready, cw_ready));
+    wait_core_cycles(SCAN_HOLD_CYCLES);
+
+    // release and reopen
+    if (core)
+      rst_core_n = 1'b1;
+    else
+      rst_coder_n = 1'b1;
+    wait_both_ready({"after ", pin, " released"});
+    progress($sformatf("[%0d] %s in scan mode checked", cycle, pin));
+  endtask
 
 endmodule

@@ -319,7 +319,7 @@ diff -ruN a/rtl/rsm_window_entry.sv b/rtl/rsm_window_entry.sv
 diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
 --- a/tb/rsm_tb.sv
 +++ b/tb/rsm_tb.sv
-@@ -81,6 +81,7 @@
+@@ -82,6 +82,7 @@
    logic [191:0] expect_list [EXPECT_DEPTH];
    logic [64:0] coder_queue [QUEUE_DEPTH];
    string test_name = "";
@@ -327,7 +327,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    string stall_mode = "none";
    int coder_gap = 0;
    int stim_count = 0;
-@@ -161,6 +162,11 @@
+@@ -162,6 +163,11 @@
      forever #(coder_period_ns / 2.0) clk_coder = ~clk_coder;
    end
  
@@ -339,7 +339,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    // Load the case files
    function automatic void load_case();
      int file;
-@@ -170,8 +176,8 @@
+@@ -171,8 +177,8 @@
      string stim_path;
      string expect_path;
  
@@ -350,7 +350,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      file = $fopen(stim_path, "r");
      if (file == 0) begin
        fail({"cannot open ", stim_path});
-@@ -511,6 +517,23 @@
+@@ -512,6 +518,23 @@
      progress($sformatf("FIGURE first_re_cycles %0d", rsm_first_re_pkg::worst_cycles));
    endfunction
  
@@ -374,7 +374,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    task automatic finish_run();
      if (queue_head != queue_tail)
        progress($sformatf("note: %0d codeword words still queued at the end",
-@@ -546,6 +569,7 @@
+@@ -547,6 +570,7 @@
      void'($value$plusargs("stall=%s", stall_mode));
      void'($value$plusargs("cwgap=%d", coder_gap));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -382,10 +382,10 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      if (stall_mode != "none" && stall_mode != "random" && stall_mode != "long")
        fail({"unknown stall pattern ", stall_mode});
      if (!run_failed)
-@@ -565,6 +589,11 @@
-       core_released = 1'b1;
- 
-       run_stimulus();
+@@ -570,6 +594,11 @@
+         check_scan_reset(1'b1);
+         check_scan_reset(1'b0);
+       end
 +      if (then_name != "" && !run_failed) begin
 +        next_case();
 +        if (!run_failed)

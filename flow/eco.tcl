@@ -99,12 +99,13 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
       if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} continue
       set net [[sta::sta_to_db_pin $sta_pin] getNet]
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-      dict lappend loads [$net getName] $sta_pin
+      # The report lists a pin once for each corner
+      dict set loads [$net getName] $pin $sta_pin
     }
     if {![dict size $loads]} break
     dict for {net pins} $loads {
       set count [llength $slew_buffers]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name eco_slew_$count \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [dict values $pins] -buffer_name eco_slew_$count \
         -net_name eco_slew_net_$count
       lappend slew_buffers eco_slew_$count
     }

@@ -159,15 +159,28 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   # In r13 the router stopped with DRT-1231 on a scan enable pin beside a new buffer, on a net that the ECO had not
   # touched: the old wire left the pin no access point next to the new cell. The neighbours' nets are routed afresh.
   set reach [expr {round(1.5 * [$block getDefUnits])}]
+  set bin [expr {10 * $reach}]
+  set bins [dict create]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getType] ne "CORE"} continue
+    lassign [$other getLocation] x y
+    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $other
+  }
   set neighbours {}
   foreach inst $changed {
     set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      if {[[$other getMaster] getType] ne "CORE"} continue
-      set that [$other getBBox]
-      if {[$that xMax] + $reach < [$box xMin] || [$that xMin] - $reach > [$box xMax] || \
-          [$that yMax] + $reach < [$box yMin] || [$that yMin] - $reach > [$box yMax]} continue
-      dict set neighbours [$other getName] $other
+    lassign [$inst getLocation] x y
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
+        if {![dict exists $bins $key]} continue
+        foreach other [dict get $bins $key] {
+          set that [$other getBBox]
+          if {[$that xMax] + $reach < [$box xMin] || [$that xMin] - $reach > [$box xMax] || \
+              [$that yMax] + $reach < [$box yMin] || [$that yMin] - $reach > [$box yMax]} continue
+          dict set neighbours [$other getName] $other
+        }
+      }
     }
   }
   set touched {}

@@ -66,10 +66,12 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[15]]
 
 # Resets
 # Each reset reaches only the clear pins of its synchronizers. A zero input delay on its own clock times the release
-# against recovery at those pins. rst_core_n also clears the synchronizer on clk_coder, which the bound of the FIFO
-# crossing below covers.
+# against recovery at those pins. rst_core_n also clears the synchronizer on clk_coder.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_coder 0 [get_ports rst_coder_n]
+# Bound the paths from the resets, because they are asserted without a clock and the bound, not the input delay,
+# holds their wires to the clear pins short.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_coder_n}]
 # No removal check at the clear pins, because the second stage holds its zero for a cycle whatever the first stage
 # does at release.
 set_false_path -hold -from [get_ports {rst_core_n rst_coder_n}]

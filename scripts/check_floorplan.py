@@ -373,7 +373,8 @@ def main():
         return (pins[name]["box"][0] + pins[name]["box"][2]) / 2
 
     groups = {
-        "command": lambda name: name.startswith("cmd_") or name in ("clk_core", "rst_core_n"),
+        "command": lambda name: name.startswith("cmd_") or name == "rst_core_n",
+        "core clock": lambda name: name == "clk_core",
         "codeword": lambda name: name.startswith("cw_") or name in ("clk_coder", "rst_coder_n"),
         "scan input": lambda name: name in ("scan_en", "scan_mode") or name.startswith("scan_in"),
         "RE bus": lambda name: name.startswith("re_"),
@@ -382,7 +383,7 @@ def main():
     members = {label: [name for name in pins if test(name)] for label, test in groups.items()}
     for label in ("command", "codeword", "scan input"):
         problems += [f"{name} ({label}) is not on the west edge" for name in members[label] if name not in west]
-    for label in ("RE bus", "scan output"):
+    for label in ("RE bus", "scan output", "core clock"):
         problems += [f"{name} ({label}) is not on the south edge" for name in members[label] if name not in south_pins]
     if not problems:
         problems += [f"{name} is below H/2" for name in members["command"] if centre_y(name) < height / 2]
@@ -394,6 +395,9 @@ def main():
         problems += [f"{name} is west of the inner corner" for name in members["RE bus"] if centre_x(name) < width / 2]
         first_bus = min(centre_x(name) for name in members["RE bus"])
         problems += [f"{name} is not west of the RE bus" for name in members["scan output"] if centre_x(name) > first_bus]
+        first_scan = min(centre_x(name) for name in members["scan output"])
+        problems += [f"{name} is not west of the scan outputs" for name in members["core clock"]
+                     if centre_x(name) > first_scan]
     checker.report("pins on their edges", problems, f"{len(west)} west, {len(south_pins)} south")
 
     # Fence

@@ -74,6 +74,19 @@ shared between the levels, because the drops add: the block is designed for
 1.5% from those feed points, which leaves 1.5% for the SoC's own mesh down
 to M8.
 
+Revisions
+---------
+
+Two revisions of the block are handed over. The base revision ``rsm`` ships
+to current customers. The final revision ``rsm_final`` adds NR coexistence
+reservation: the RESERVE packet (type 5) loads a cell's reserved subframes
+and symbols (doc/interface.rst, Final revision). Both have the same outline,
+pins, pin order and macro placement, and the same module name ``rsm``, so
+the top takes the views of one revision or the other and needs no other
+change. The base consumes and discards a RESERVE packet as an unknown type.
+Both revisions keep the throughput of 18 cycles a narrowband-symbol and 12
+cycles from a start to its first RE.
+
 Views
 -----
 

@@ -30,6 +30,10 @@ r12    c9fcc9d     global route        -13.7     -192         32       -6.3   0 
 r13    eda1bc2     clock trees         +19.2     0            0        9.9    \-        \-   10,495    ``-nofsm``; ports within 14.9 ps
 r13    eda1bc2     global route        -40.3     -1,306       96       -17.0  0         \-   10,495    detailed routing started
 r13    78fec5e     detailed route      -16.4     \-           41       -18.0  0         0    10,383    whole sign-off: slack, electrical open
+r14    b610ba8     detailed placement  -1.2      -1           1        \-     \-        \-   9,769     pin registers: ``cmd_in`` +334.5
+r14    b610ba8     clock trees         +41.7     0            0        10.0   \-        \-   \-        SLVT tree, 407.9 ps at SS; ports +49
+r14    a4ef904     global route        +15.2     0            0        10.0   0         \-   \-        repaired at global route (-53.1 before)
+r15    99cdb1c     detailed placement  +20.6     0            0        \-     \-        \-   10,113    final revision, 66,023 cells
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -38,10 +42,14 @@ r04 to r06 also held the mapper rework of 413c12c in progress.
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r05_placement_closure.rst, r11_clock_tree_and_route.rst, r12_port_balance.rst,
-r13_first_whole_signoff.rst (routed: sign-off figures, hold at FF). From r11 on,
-hold is at FF after the clock trees.
+r13_first_whole_signoff.rst (routed: sign-off figures, hold at FF),
+r14_closure.rst (path groups at every stage), r15_base_against_final_placed.rst.
+From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and
+failing endpoints are over every path group.
 
 The same RTL and flow placed at +17.7 ps in the working build folder (r11)
 and at +18.2 ps and +20.8 ps in two clean clones (df4208e, 3ddb16d, whose
 changes after df4208e touch no stage up to placement), all at four threads.
-The cause of the difference was not found.
+The cause was synthesis, which numbered its internal nets differently on
+every run; since dc2de6b the netlist and every later stage repeat byte for
+byte (review row F5).

@@ -20,30 +20,36 @@ been placed (r15) but not yet routed.
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | ROUTED_SETUP | placed: +20.6 ps (r15) |
-| hold, `func` and `shift` | met at every corner | ROUTED_HOLD | not routed |
-| slew | Liberty's and the SDC's limits | ROUTED_SLEW | not routed |
-| port registers around the mean clock arrival | within 30 ps (sign-off: 5% of the period) | PORT_SPREAD_FIG | not routed |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | INSERTION_FIG, open | not routed |
-| register clock-pin slew at TT | at most 60 ps | CLOCK_SLEW_FIG | not routed |
-| IR drop | at most 3% | IR_FIG | not routed |
-| DRC, LVS, routing | clean | DRC_FIG | not routed |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | global route, repaired: +15.2 ps (r14); detailed route running at the time of writing | placed: +20.6 ps (r15) |
+| hold, `func` and `shift` | met at every corner | global route: +10.0 ps at FF, +12.6 SS, shift included (r14) | not routed |
+| slew | Liberty's and the SDC's limits | repaired at stitching and at global route (r14); routed figure not yet read | not routed |
+| port registers around the mean clock arrival | within 30 ps (sign-off: 5% of the period) | -46.0 to +49.0 ps at SS after the tree (r14), over the own 30 ps | not routed |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | 407.9 ps mean (spread 131.9) after the tree (r14), open | not routed |
+| register clock-pin slew at TT | at most 60 ps | 65.3 ps at SS after the tree (r14); TT not yet read | not routed |
+| IR drop | at most 3% | 1.15% (r13); not yet read on r14 | not routed |
+| DRC, LVS, routing | clean | r13: pass; r14 not yet read | not routed |
 | throughput `symbol_cycles` | at most 18 | 18 (bench `test=workload`) | 18 (`make final_sim`) |
 | latency `first_re_cycles` | at most 12 | 11 (bench `test=workload`) | 11 (`make final_sim`) |
 | die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline (sign-off `frozen`, r15) |
 | synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r14) | 66,023, -1.9% (r15) |
 | utilization over the L | 50% (base), near 54% (final) | 51.6% (r14) | 53.6% (r15) |
-| SLVT share | at most 32% | SLVT_FIG | 0% placed |
+| SLVT share | at most 32% | 0.5% (r13) | 0% placed |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1%, 98.8% |
-| scan | 16 chains shift | SCAN_FIG | not routed |
+| scan | 16 chains shift | 16 chains stitched (r14); shift not yet checked on the final netlist | not routed |
 
 The planned size replaces the specification's estimate of about 47,000
 instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-VERDICT_PARAGRAPH
+The base revision is not signed off. Its closure run r14 reached global
+routing with every path group met at its margins (setup +15.2 ps, hold
++10.0 ps at FF, shift paths included), where r13 had missed setup by 40.3
+ps; the detailed route, the ECO and the whole sign-off run of r14 were still
+running when this was written. The final revision has been placed and
+globally routed (r15) but not routed in detail or signed off. Open items
+and their causes are in `signoff/pending` and in the records.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin

@@ -139,3 +139,27 @@ recur).
   sram_in            18.1        0.0      0       10.0        0.0      0       66.0        0.0      0
   sram_read         575.0        0.0      0       68.7        0.0      0       12.6        0.0      0
   all                15.2        0.0      0       10.0        0.0      0       12.6        0.0      0
+
+Detailed routing
+----------------
+
+Eight threads, started after the global route of a4ef904. The router's
+violation counts after its iterations were 28,126, 3,769, 2,745, 107 and 1
+(r13: 27,942, 3,704, 2,675, 0), with a peak of 26 GB. The first four
+iterations took about 47, 57, 45 and 25 minutes, longer than r13's because
+other jobs shared the machine. At the time of this record the router was
+still iterating on its last violation, so the routed extraction, the ECO,
+fill, the GDS and the whole sign-off run of r14 were not reached.
+
+Not done in this run
+--------------------
+
+- The routed timing, the ECO stage (first run with its edits on by
+  default), the sign-off run and the own checks on the final netlist.
+- The wire RC calibration against the routed extraction
+  (``scripts/wire_rc.tcl`` is written and not yet run on a routed
+  database).
+- The port registers at +49 ps after the tree: the RE output registers at
+  the east end of the south arm have no earlier tap within the 80 um that
+  the port balancing searches. The final revision's tree on its own
+  placement put them within -13.9 and +4.6 ps (r15).

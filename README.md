@@ -8,23 +8,24 @@ codeword, scrambles and modulates it, and hands resource elements to the
 precoder and IFFT neighbor. It is a flat ASAP7 block at 983.04 MHz with 11
 SRAM macros in an L-shaped outline.
 
-![routed design](runs/route.png)
+![routed design, r13](runs/route.png)
 
 ## Targets
 
 Each figure names the run that made it (table in `runs/index.rst`). The
-base revision `rsm` is the routed design of r14, `make signoff` in a clean
-checkout; the final revision `rsm_final` (NR coexistence reservation, built
-from `eco/final.patch` in the base's outline, pins and macro placement) has
-been placed (r15) but not yet routed.
+base revision `rsm` is from r14, `make signoff` in a clean checkout, which
+reached detailed routing, and from r13, the last whole sign-off run; the
+final revision `rsm_final` (NR coexistence reservation, built from
+`eco/final.patch` in the base's outline, pins and macro placement) has been
+placed and globally routed (r15).
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | global route, repaired: +15.2 ps (r14); detailed route running at the time of writing | placed: +20.6 ps (r15) |
-| hold, `func` and `shift` | met at every corner | global route: +10.0 ps at FF, +12.6 SS, shift included (r14) | not routed |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | global route, repaired: +15.2 ps (r14); r13 routed: -16.4 ps | global route, repaired: +15.2 ps (r15) |
+| hold, `func` and `shift` | met at every corner | global route: +10.0 ps at FF, +12.6 SS, shift included (r14) | global route: +9.6 ps at FF, +12.2 SS (r15) |
 | slew | Liberty's and the SDC's limits | repaired at stitching and at global route (r14); routed figure not yet read | not routed |
-| port registers around the mean clock arrival | within 30 ps (sign-off: 5% of the period) | -46.0 to +49.0 ps at SS after the tree (r14), over the own 30 ps | not routed |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | 407.9 ps mean (spread 131.9) after the tree (r14), open | not routed |
+| port registers around the mean clock arrival | within 30 ps (sign-off: 5% of the period) | -46.0 to +49.0 ps at SS after the tree (r14), over the own 30 ps | -13.9 to +4.6 ps at SS after the tree (r15) |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | 407.9 ps mean (spread 131.9) after the tree (r14), open | 418.6 ps (spread 104.1) after the tree (r15) |
 | register clock-pin slew at TT | at most 60 ps | 65.3 ps at SS after the tree (r14); TT not yet read | not routed |
 | IR drop | at most 3% | 1.15% (r13); not yet read on r14 | not routed |
 | DRC, LVS, routing | clean | r13: pass; r14 not yet read | not routed |
@@ -46,9 +47,10 @@ check and does not restate the count.
 The base revision is not signed off. Its closure run r14 reached global
 routing with every path group met at its margins (setup +15.2 ps, hold
 +10.0 ps at FF, shift paths included), where r13 had missed setup by 40.3
-ps; the detailed route, the ECO and the whole sign-off run of r14 were still
-running when this was written. The final revision has been placed and
-globally routed (r15) but not routed in detail or signed off. Open items
+ps. Its detailed routing came down to one violation (r13 needed the same
+four iterations), and the ECO, fill, GDS and the whole sign-off run were
+not reached in that run. The final revision has been placed and globally
+routed (r15) but not routed in detail or signed off. Open items
 and their causes are in `signoff/pending` and in the records.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its

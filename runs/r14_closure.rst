@@ -6,8 +6,9 @@ folder at four threads a stage and eight for detailed routing. Its
 placement was cut short by a stray kill and the run was resumed on a4ef904
 (same stages up to placement; the floorplan stage ran again and gave a
 byte-identical database, so the content stamps kept every later stage) and
-on 9740deb for the ECO stage and after. The changes against r13 answer
-the findings of r13 at their cause:
+on da70c37 from the ECO stage on, whose functional constraints bound the
+resets again. The changes against r13 answer the findings of r13 at their
+cause:
 
 - command and codeword inputs registered at the pin, resets reaching only
   their synchronizers (RTL, F1 and F6 of the review table);
@@ -143,19 +144,49 @@ recur).
 Detailed routing
 ----------------
 
-Eight threads, started after the global route of a4ef904. The router's
-violation counts after its iterations were 28,126, 3,769, 2,745, 107 and 1
-(r13: 27,942, 3,704, 2,675, 0), with a peak of 26 GB. The first four
-iterations took about 47, 57, 45 and 25 minutes, longer than r13's because
-other jobs shared the machine. At the time of this record the router was
-still iterating on its last violation, so the routed extraction, the ECO,
-fill, the GDS and the whole sign-off run of r14 were not reached.
+Eight threads. The router's violation counts after its iterations were
+28,126, 3,769, 2,745, 107, then 1 for a few short iterations and 0 (r13:
+27,942, 3,704, 2,675, 0), in 198 minutes with a peak of 27 GB, longer than
+r13's 101 minutes because other jobs shared the machine. No DRC marker, no
+antenna violation.
+
+Extracted, with the flow's constraints (both modes), in ps:
+
+::
+
+  Timing after detailed route, SS setup and FF hold, extracted parasitics
+  
+                 setup SS                      hold FF                      hold SS                  
+  group               WNS        TNS   fail        WNS        TNS   fail        WNS        TNS   fail
+  clock_gate         61.3        0.0      0       48.5        0.0      0      112.3        0.0      0
+  cmd_in            140.3        0.0      0       23.4        0.0      0       81.9        0.0      0
+  coder_reg         775.7        0.0      0        9.8        0.0      0       31.9        0.0      0
+  coder_to_core     636.1        0.0      0          -        0.0      0          -        0.0      0
+  core_reg           16.7        0.0      0       -1.0       -1.0      1       14.1        0.0      0
+  core_to_coder     806.6        0.0      0          -        0.0      0          -        0.0      0
+  cw_in             552.1        0.0      0       10.1        0.0      0       37.9        0.0      0
+  re_out            183.7        0.0      0       24.7        0.0      0       56.6        0.0      0
+  re_ready           45.8        0.0      0       26.0        0.0      0      105.2        0.0      0
+  ready_out         195.0        0.0      0       66.6        0.0      0      133.7        0.0      0
+  reset_in          462.8        0.0      0       16.2        0.0      0       50.4        0.0      0
+  scan_in           245.4        0.0      0       15.6        0.0      0       30.6        0.0      0
+  scan_out          280.5        0.0      0       57.3        0.0      0      120.5        0.0      0
+  sram_in            50.5        0.0      0       16.6        0.0      0       75.0        0.0      0
+  sram_read         572.7        0.0      0       61.5        0.0      0        7.0        0.0      0
+  all                16.7        0.0      0       -1.0       -1.0      1        7.0        0.0      0
+
+Against r13's routed extraction (setup -31.3 ps at 66 endpoints, hold
+-18.0 ps at FF at 212) every group meets setup, and one register endpoint
+misses hold at FF by 1.0 ps. The route stage's slew report lists 112 pins
+over the 320 ps limit, worst 368.7 ps at ``u_cw_store.elbow_data[128]_reg``
+(r13: 353 pins, worst 474 ps on scan-in pins). Those are left to the ECO.
 
 Not done in this run
 --------------------
 
-- The routed timing, the ECO stage (first run with its edits on by
-  default), the sign-off run and the own checks on the final netlist.
+- The ECO stage (first run with its edits on by default), fill, the GDS,
+  the whole sign-off run and the own checks on the final netlist were
+  running or queued when this record was written.
 - The wire RC calibration against the routed extraction
   (``scripts/wire_rc.tcl`` is written and not yet run on a routed
   database).

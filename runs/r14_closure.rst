@@ -187,9 +187,20 @@ Not done in this run
 - The ECO stage (first run with its edits on by default), fill, the GDS,
   the whole sign-off run and the own checks on the final netlist were
   running or queued when this record was written.
-- The wire RC calibration against the routed extraction
-  (``scripts/wire_rc.tcl`` is written and not yet run on a routed
-  database).
+- Applying the wire RC calibration. ``scripts/wire_rc.tcl`` on the routed
+  database and its extraction gave::
+
+    nets        count    estimate fF   extracted fF    ratio
+    signal      65470          76322          81653     1.07
+    clock        2192           6692           6900     1.03
+
+    Setup at SS on the placement estimate: WNS 33.3 ps, TNS 0.0 ps
+    Setup at SS on the extraction:         WNS 16.7 ps, TNS 0.0 ps
+
+  The placement estimate reads the signal wires 7% light and setup 17 ps
+  optimistic on the same cells. Scaling the signal wire capacitance of
+  ``set_parasitics`` by 1.07 is the next run's change; it was not made here,
+  because every stage of this run reads that file.
 - The port registers at +49 ps after the tree: the RE output registers at
   the east end of the south arm have no earlier tap within the 80 um that
   the port balancing searches. The final revision's tree on its own

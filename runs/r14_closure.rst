@@ -181,6 +181,34 @@ misses hold at FF by 1.0 ps. The route stage's slew report lists 112 pins
 over the 320 ps limit, worst 368.7 ps at ``u_cw_store.elbow_data[128]_reg``
 (r13: 353 pins, worst 474 ps on scan-in pins). Those are left to the ECO.
 
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/rsm.toml --only slack,clocks,electrical,sdc -D
+stage=route`` on the routed database before the ECO, 16 minutes::
+
+  FAIL  slack        43 of 46 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row: remove the row
+        fail hold/func/FF: -0.000976 ns, u_ingest.ram_wdata[52]_reg/QN to
+             u_cw_store.u_cw_bank[0].sram_wdata[0]_reg/SI; 1 of 28314 endpoints miss
+        fail hold/shift/FF: the same endpoint, 1 of 28303
+  OPEN  electrical   7 of 13 items passed
+        slew/func/SS: 79 pins over; worst u_cw_store.elbow_data[128]_reg/D 0.3687 ns
+        slew/func/FF: 48 pins over; slew/func/TT: 17 pins over (shift the same)
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 92.871 ps (at most 60), u_cw_store.elbow_data[133]_reg/CLK; 27 of 13659 pins over
+  PASS  sdc          23 of 23 items passed
+  figures: period_ns=1.0172 setup_slack_ns=0.016747 hold_slack_ns=-0.000976
+
+Setup is met at every corner and mode (r13: -16.4 ps at 41 endpoints), so
+its pending row was removed. Hold misses at one chain hop by 1 ps (r13:
+-18.0 ps at 157 endpoints in func, -56.9 ps in shift). The slew misses fell
+from 353 to 79 pins at SS, worst 369 ps against 474. The port registers pass
+the sign-off's rule of 5% of the period. New against r13: 27 register clock
+pins in the bank interface exceed the 60 ps TT slew limit after routing,
+worst 92.9 ps, which the tree stage, timing on placement parasitics, did not
+see (65.3 ps at SS there).
+
 Not done in this run
 --------------------
 

@@ -33,7 +33,7 @@ r13    78fec5e     detailed route      -16.4     \-           41       -18.0  0 
 r14    b610ba8     detailed placement  -1.2      -1           1        \-     \-        \-   9,769     pin registers: ``cmd_in`` +334.5
 r14    b610ba8     clock trees         +41.7     0            0        10.0   \-        \-   \-        SLVT tree, 407.9 ps at SS; ports +49
 r14    a4ef904     global route        +15.2     0            0        10.0   0         \-   \-        repaired at global route (-53.1 before)
-r14    a4ef904     detailed route      \-        \-           \-       \-     \-        1    \-        four iterations to 1 violation; not finished
+r14    a4ef904     detailed route      +16.7     0            0        -1.0   \-        0    \-        routed sign-off: hold 1 ep, slew 79, clock slew 27
 r15    99cdb1c     detailed placement  +20.6     0            0        \-     \-        \-   10,113    final revision, 66,023 cells
 r15    c75a50c *   global route        +15.2     0            0        9.6    0         \-   \-        final: -107.3 before repair (base -53.1)
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================

@@ -21,14 +21,14 @@ placed and globally routed (r15).
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | global route, repaired: +15.2 ps (r14); r13 routed: -16.4 ps | global route, repaired: +15.2 ps (r15) |
-| hold, `func` and `shift` | met at every corner | global route: +10.0 ps at FF, +12.6 SS, shift included (r14) | global route: +9.6 ps at FF, +12.2 SS (r15) |
-| slew | Liberty's and the SDC's limits | repaired at stitching and at global route (r14); routed figure not yet read | not routed |
-| port registers around the mean clock arrival | within 30 ps (sign-off: 5% of the period) | -46.0 to +49.0 ps at SS after the tree (r14), over the own 30 ps | -13.9 to +4.6 ps at SS after the tree (r15) |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +16.7 ps, met at every corner (r14 routed sign-off, before the ECO) | global route, repaired: +15.2 ps (r15) |
+| hold, `func` and `shift` | met at every corner | -1.0 ps at FF on one chain hop, SS and TT met (r14 routed sign-off, before the ECO), open | global route: +9.6 ps at FF, +12.2 SS (r15) |
+| slew | Liberty's and the SDC's limits | 79 pins over at SS, worst 369 ps (r14 routed sign-off, before the ECO; r13: 353, 474 ps), open | not routed |
+| port registers around the mean clock arrival | within 30 ps (sign-off: 5% of the period) | sign-off passes (r14 routed); -46.0 to +49.0 ps at SS after the tree, over the own 30 ps, open | -13.9 to +4.6 ps at SS after the tree (r15) |
 | `clk_core` insertion at SS | 300 ps (plan's budget) | 407.9 ps mean (spread 131.9) after the tree (r14), open | 418.6 ps (spread 104.1) after the tree (r15) |
-| register clock-pin slew at TT | at most 60 ps | 65.3 ps at SS after the tree (r14); TT not yet read | not routed |
+| register clock-pin slew at TT | at most 60 ps | 92.9 ps, 27 pins over (r14 routed sign-off), open | not routed |
 | IR drop | at most 3% | 1.15% (r13); not yet read on r14 | not routed |
-| DRC, LVS, routing | clean | r13: pass; r14 not yet read | not routed |
+| DRC, LVS, routing | clean | r14: 0 router markers, 0 antenna violations; deck and LVS last passed in r13 | not routed |
 | throughput `symbol_cycles` | at most 18 | 18 (bench `test=workload`) | 18 (`make final_sim`) |
 | latency `first_re_cycles` | at most 12 | 11 (bench `test=workload`) | 11 (`make final_sim`) |
 | die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline (sign-off `frozen`, r15) |
@@ -44,14 +44,15 @@ instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-The base revision is not signed off. Its closure run r14 reached global
-routing with every path group met at its margins (setup +15.2 ps, hold
-+10.0 ps at FF, shift paths included), where r13 had missed setup by 40.3
-ps. Its detailed routing came down to one violation (r13 needed the same
-four iterations), and the ECO, fill, GDS and the whole sign-off run were
-not reached in that run. The final revision has been placed and globally
-routed (r15) but not routed in detail or signed off. Open items
-and their causes are in `signoff/pending` and in the records.
+The base revision is not signed off. Its closure run r14 routed clean and
+met setup at every corner (+16.7 ps, where r13 missed by 16.4 ps), and the
+sign-off's timing checks on its routed database, before the ECO, failed
+only on one hold endpoint (-1.0 ps at FF), 79 slew pins and 27 register
+clock pins over the TT clock-slew limit. The ECO, fill, GDS and the whole
+sign-off run of r14 were not finished in that session. The final revision
+has been placed and globally routed (r15) but not routed in detail or
+signed off. Open items and their causes are in `signoff/pending` and in the
+records.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin

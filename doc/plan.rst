@@ -420,6 +420,11 @@ stopped repair at its buffer limit, so the tree stage keeps 10 ps and the
 repair at global route and the ECO take the rest. The SRAM paths, where r13
 lost most, are centred between their two holds instead.
 
+The placement estimate's wire capacitance, compared with the routed
+extraction of r14, is 7% light on signal nets and 3% on clock nets, and
+reads setup 17 ps optimistic on the same cells. The estimate's signal wire
+capacitance is to be scaled by that ratio in the next run.
+
 After stitching, the scan enable is rebuilt as one buffer for each 40 um
 square of its loads, and ``repair_design`` buffers the trunk to those
 buffers and the long chain hops, because after routing the tree built at

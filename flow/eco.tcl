@@ -35,7 +35,7 @@ utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [utl::teeStringEnd]
 set electrical_misses [regexp -all -line {VIOLATED} $electrical]
-puts $report [format "Worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout misses (not mended here)" \
+puts $report [format "Worst setup %.1f ps (0 when every group meets), worst hold %.1f ps, %d slew, capacitance or fanout misses" \
   $worst_setup $worst_hold $electrical_misses]
 puts $report ""
 flush $report

@@ -209,12 +209,27 @@ pins in the bank interface exceed the 60 ps TT slew limit after routing,
 worst 92.9 ps, which the tree stage, timing on placement parasitics, did not
 see (65.3 ps at SS there).
 
+ECO
+---
+
+The ECO stage (da70c37) read the route stage's extraction, found setup met,
+one hold endpoint under its 5 ps margin and 111 slew, capacitance or fanout
+misses, and added 21 slew buffers on 20 nets and one hold buffer. Its
+report line still said that slew was not mended; the line was corrected
+afterwards (935f6a9). After the global route, the detailed route stopped
+17 minutes in with DRT-1231 on ``u_mapper.g_lane[2].u_lane.buffer[12]_reg/SE``,
+a scan enable pin of a cell that was neither changed nor next to a changed
+cell. The stage caught the stop, routed that cell's nets afresh and started
+the second of its four attempts, which was still running when the session
+ended, so the ECO's routed result, fill, GDS and the whole sign-off run of
+r14 are not available.
+
 Not done in this run
 --------------------
 
-- The ECO stage (first run with its edits on by default), fill, the GDS,
-  the whole sign-off run and the own checks on the final netlist were
-  running or queued when this record was written.
+- The ECO's routed result, fill, the GDS, the whole sign-off run and the
+  own checks on the final netlist (scan shift, clock check, cell count on
+  the final netlist) and the hand-off views.
 - Applying the wire RC calibration. ``scripts/wire_rc.tcl`` on the routed
   database and its extraction gave::
 

@@ -2,8 +2,9 @@
 # Times SS setup and FF and SS hold on the route stage's extraction, and mends what misses by its margin with edits
 # that the routing survives: setup by moving the cells of failing paths to a faster threshold flavour of the same
 # footprint (RVT to LVT to SLVT), which needs no new wires, slew by a buffer ahead of the slow loads, and hold by a
-# buffer ahead of each failing endpoint. Only the new buffers move, and only the nets whose pins changed, with those
-# of the cells around them, are routed again. The resizer's own repair is not used here: on a routed database read
+# buffer ahead of each failing endpoint, and register clock pins whose edge is too slow by a clock buffer beside them.
+# Only the new buffers move, and only the nets whose pins changed, with those of the cells around them, are routed
+# again. The resizer's own repair is not used here: on a routed database read
 # from disk it crashed in the global router's net callback or stopped with RSZ-0074 in r13.
 # The database is written as eco.odb whether or not anything was mended, so that fill always starts from one stage.
 source flow/setup.tcl
@@ -35,10 +36,59 @@ utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [utl::teeStringEnd]
 set electrical_misses [regexp -all -line {VIOLATED} $electrical]
+
+# Register clock pins slower than ECO_CLOCK_SLEW at SS, by clock net
+# Sign-off holds register clock pins to 60 ps at TT. Only SS and FF are loaded here; on r14's routed database the
+# slowest pins were wire-bound and read 95.7 ps at SS against sign-off's 92.9 at TT, so SS with a margin stands in.
+# Macro clock pins are left out: each hangs on a buffer of its own whose delay sets the SRAM clock offset.
+proc slow_clock_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set slow 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master getType] eq "BLOCK"} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} continue
+      lappend sinks $pin
+      if {[get_property $pin slew_max] > $limit} {
+        incr slow
+      }
+    }
+    if {$slow} {
+      dict set nets [$net getName] [list $slow $sinks]
+    }
+  }
+  return $nets
+}
+set slow_clocks [slow_clock_nets $::env(ECO_CLOCK_SLEW)]
+set slow_clock_pins 0
+dict for {name entry} $slow_clocks {
+  incr slow_clock_pins [lindex $entry 0]
+}
 puts $report [format "Worst setup %.1f ps (0 when every group meets), worst hold %.1f ps, %d slew, capacitance or fanout misses" \
   $worst_setup $worst_hold $electrical_misses]
+puts $report [format "%d register clock pins on %d clock nets slower than %s ps at SS" $slow_clock_pins \
+  [dict size $slow_clocks] $::env(ECO_CLOCK_SLEW)]
 puts $report ""
 flush $report
+
+# Centre of a list of pins, in microns
+proc pin_centre {pins} {
+  set units [[ord::get_db_block] getDefUnits]
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $pins]
+  return [list [expr {$sx / double($count) / $units}] [expr {$sy / double($count) / $units}]]
+}
 
 # The faster flavour of a cell, or nothing
 proc faster_flavour {master} {
@@ -55,11 +105,28 @@ proc faster_flavour {master} {
 
 # The edits run unless ECO=0, which only times the routed database and passes it on.
 if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::env(ECO_HOLD_MARGIN) || \
-    $electrical_misses)} {
+    $electrical_misses || $slow_clock_pins)} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+
+  # The global router follows the edits from here, so that only the nets that they change get new guides, and the
+  # nets that keep their wires keep the guides that those wires follow
+  set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+  set_global_routing_layer_adjustment M3-M7 $::env(ROUTE_ADJUST_UPPER)
+  global_route -start_incremental
+
+  # Clock pins: one clock buffer beside the registers of each slow clock net, driving all of them, so that the net's
+  # registers stay balanced among themselves and the long wire ends at the buffer's input
+  set clock_buffers 0
+  dict for {name entry} $slow_clocks {
+    set sinks [lindex $entry 1]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $sinks -location [pin_centre $sinks] \
+      -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+    incr clock_buffers
+  }
+  puts [format "Clock: %d clock nets buffered" $clock_buffers]
 
   # Setup: faster flavours on the data cells of each failing path, worst first
   set swapped 0
@@ -105,8 +172,8 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
     if {![dict size $loads]} break
     dict for {net pins} $loads {
       set count [llength $slew_buffers]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [dict values $pins] -buffer_name eco_slew_$count \
-        -net_name eco_slew_net_$count
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [dict values $pins] \
+        -location [pin_centre [dict values $pins]] -buffer_name eco_slew_$count -net_name eco_slew_net_$count
       lappend slew_buffers eco_slew_$count
     }
     puts [format "Slew pass %d: %d nets buffered, %d buffers so far" $pass [dict size $loads] [llength $slew_buffers]]
@@ -131,6 +198,8 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   }
 
   # Legalize the new buffers with every other cell locked
+  # Each new cell keeps a site free on both sides, so that it abuts no old cell: the detailed router picks pin access
+  # for a row of abutting cells together, and in r14 an untouched register beside the new cells lost its access.
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -139,6 +208,9 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
+  }
+  if {[llength $changed]} {
+    set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
   }
   join_fence
   detailed_placement
@@ -151,8 +223,8 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   if {[catch {check_placement -verbose} message]} {
     lappend failures "illegal placement after the ECO: $message"
   }
-  puts $report [format "ECO: %d cells moved to a faster flavour, %d slew buffers, %d hold buffers" $swapped \
-    [llength $slew_buffers] [llength $hold_buffers]]
+  puts $report [format "ECO: %d clock buffers, %d cells moved to a faster flavour, %d slew buffers, %d hold buffers" \
+    $clock_buffers $swapped [llength $slew_buffers] [llength $hold_buffers]]
   puts $report ""
 
   # Route again the nets whose pins changed or moved, and those of the cells around each new or swapped cell
@@ -206,11 +278,10 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   puts $report ""
 
   # Route, and where a pin is still left without access, route its cell's nets afresh as well
-  # Global routing gives guides to the nets without wires; nets that keep their wires keep them in detailed routing.
-  set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
-  set_global_routing_layer_adjustment M3-M7 $::env(ROUTE_ADJUST_UPPER)
+  # The incremental global route gives guides to the changed nets; the nets whose wires were destroyed keep their
+  # guides, and nets that keep their wires keep them in detailed routing.
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
   foreach attempt {1 2 3 4} {
-    global_route -congestion_iterations 50
     utl::teeStringBegin
     set stopped [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
     set route_log [utl::teeStringEnd]

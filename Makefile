@@ -39,8 +39,8 @@ signoff:
 	python3 scripts/check_floorplan.py build/rsm/placed.def build/rsm/reports/floorplan.json || status=1; \
 	echo "own check: scan shift through every chain"; \
 	python3 scripts/scan_shift.py --map build/rsm/reports/scan_chains.txt --netlist build/rsm/final.v --work build/rsm/scan_shift || status=1; \
-	echo "own check: clock insertion delay, skew, port registers and clock-pin slew"; \
-	$(MAKE) --no-print-directory clock_check BUILD=build/rsm || status=1; \
+	echo "clock report: insertion delay and skew by corner"; \
+	$(MAKE) --no-print-directory clock_report BUILD=build/rsm || status=1; \
 	echo "own check: four-state reset simulation"; \
 	./scripts/xcheck.sh build/xcheck || status=1; \
 	echo "hand-off views"; \

@@ -375,10 +375,10 @@ whose arrival brings it to the mean. The tap delay is the one measured on
 the element's present tap plus 0.25 ps for each extra um, and taps beyond
 80 um are not used. Six passes run after the tree and three more after the
 SRAM buffers are placed. The stage fails when a port register is still more
-than 30 ps from the mean at SS or FF. ``scripts/clock_skew.tcl`` checks the
-same on the routed database at SS, FF and TT, reports insertion delay and
-skew for each clock and corner, and holds the register clock-pin slew at TT
-to 60 ps.
+than 30 ps from the mean at SS or FF. On the routed database,
+``scripts/clock_skew.tcl`` reports insertion delay, skew and the port
+registers' offsets for each clock and corner. Sign-off judges port-register
+skew (5% of the period) and register clock-pin slew (60 ps at TT) itself.
 
 The skew that the timing budget allows between a launching and a capturing
 register is the 35 ps of skew and flop setup less about 15 ps of setup, so
@@ -422,8 +422,9 @@ lost most, are centred between their two holds instead.
 
 The placement estimate's wire capacitance, compared with the routed
 extraction of r14, is 7% light on signal nets and 3% on clock nets, and
-reads setup 17 ps optimistic on the same cells. The estimate's signal wire
-capacitance is to be scaled by that ratio in the next run.
+reads setup 17 ps optimistic on the same cells. From r17 on, the estimate's
+wire capacitance per um is scaled by those ratios (1.07 and 1.03) at every
+stage that estimates from placement.
 
 After stitching, the scan enable is rebuilt as one buffer for each 40 um
 square of its loads, and ``repair_design`` buffers the trunk to those
@@ -443,14 +444,26 @@ only with no overflow and setup within 50 ps.
 The ECO stage times SS setup and FF and SS hold on the route stage's
 extraction, and mends what misses by 5 ps with edits that the routing
 survives: faster threshold flavours of the same footprint on failing setup
-paths, a buffer ahead of the loads of each net with too slow an edge, and a
-buffer ahead of each failing hold endpoint. Unchanged cells stay locked and
-only new cells move. The nets whose pins changed are routed again, and so
-are the nets of every cell within 1.5 um of a new or swapped cell, because
-an old wire next to a new cell can leave a pin without an access point
-(DRT-1231 in r13). Where the router still stops on such a pin, the nets of
-its cell are routed afresh and the route is run again, up to four times.
-Fill and the GDS start from the ECO's database.
+paths, a buffer at the centre of the loads of each net with too slow an
+edge, and a buffer ahead of each failing hold endpoint. A clock net whose
+register clock pins are slower than 55 ps at SS gets one clock buffer at
+the centre of its registers, driving all of them, so that they stay
+balanced among themselves: in r14 the slowest register clock pins hung on
+leaf nets that the detailed router had taken round congestion in the
+codeword store (17 fF of wire for six pins within 20 um), and sign-off
+holds them to 60 ps at TT, where those wire-bound pins read within 3 ps of
+SS. Macro clock pins are left alone, since the delay of each one's own
+buffer sets the SRAM clock offset.
+
+Unchanged cells stay locked and only new cells move, each with a free site
+on both sides, because the detailed router picks pin access for a row of
+abutting cells together and in r14 an untouched register beside new cells
+lost its access (DRT-1231). The global router follows the edits
+incrementally, so only the changed nets get new guides. The nets whose pins
+changed are routed again, and so are the nets of every cell within 1.5 um
+of a new cell. Where the router still stops on a pin without access, the
+nets of its cell are routed afresh and the route is run again, up to four
+times. Fill and the GDS start from the ECO's database.
 
 RTL freeze
 ----------

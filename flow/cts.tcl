@@ -267,31 +267,43 @@ foreach sram $srams {
     buffer $buffer x $pin_x y $pin_y earliest $earliest target [expr {$earliest - $offset}] delay 30.0]
 }
 
-# Pick the taps three times
-foreach pass {1 2 3} {
-  dict for {name entry} $taps_taken {
-    set best ""
-    foreach tap $taps {
-      lassign $tap net arrival location
-      lassign $location x y
-      set distance [expr {(abs($x - [dict get $entry x]) + abs($y - [dict get $entry y])) / double($dbu)}]
-      # Count each um to the tap as 0.5 ps, so that a far tap needs a clearly better arrival
-      set score [expr {abs($arrival + [dict get $entry delay] - [dict get $entry target]) + 0.5 * $distance}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $net $arrival $distance]
-      }
+# Hang an SRAM's clock buffer from the tap whose arrival at SS, plus the buffer's last measured delay, comes nearest
+# to the target; each um to the tap counts as 0.5 ps, so that a far tap needs a clearly better arrival
+proc hang_sram_clock {entry target} {
+  global taps dbu
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival location
+    lassign $location x y
+    set distance [expr {(abs($x - [dict get $entry x]) + abs($y - [dict get $entry y])) / double($dbu)}]
+    set score [expr {abs($arrival + [dict get $entry delay] - $target) + 0.5 * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $arrival $distance]
     }
-    lassign $best score net arrival distance
-    set input [[dict get $entry buffer] findITerm A]
-    $input disconnect
-    $input connect $net
-    dict set taps_taken $name [dict merge $entry [dict create net $net arrival $arrival distance $distance]]
   }
+  lassign $best score net arrival distance
+  set input [[dict get $entry buffer] findITerm A]
+  $input disconnect
+  $input connect $net
+  return [dict merge $entry [dict create net $net arrival $arrival distance $distance]]
+}
+
+# Measure each SRAM clock buffer's delay from its tap on new placement parasitics
+proc measure_sram_clocks {} {
+  global taps_taken
   estimate_parasitics -placement
   dict for {name entry} $taps_taken {
     set delay [expr {[clock_arrival [dict get $entry pin] clk_core slow] - [dict get $entry arrival]}]
     dict set taps_taken $name delay $delay
   }
+}
+
+# Pick the taps three times
+foreach pass {1 2 3} {
+  dict for {name entry} $taps_taken {
+    dict set taps_taken $name [hang_sram_clock $entry [dict get $entry target]]
+  }
+  measure_sram_clocks
 }
 join_fence
 detailed_placement
@@ -337,30 +349,11 @@ foreach pass {1 2} {
       set shift [expr {min(max($shift, $earliest), $latest)}]
     }
     set arrival [clock_arrival [dict get $entry pin] clk_core slow]
-    set target [expr {$arrival + $shift}]
-    set best ""
-    foreach tap $taps {
-      lassign $tap net tap_arrival location
-      lassign $location x y
-      set distance [expr {(abs($x - [dict get $entry x]) + abs($y - [dict get $entry y])) / double($dbu)}]
-      set score [expr {abs($tap_arrival + [dict get $entry delay] - $target) + 0.5 * $distance}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $net $tap_arrival $distance]
-      }
-    }
-    lassign $best score net tap_arrival distance
-    set input [[dict get $entry buffer] findITerm A]
-    $input disconnect
-    $input connect $net
+    dict set taps_taken $name [hang_sram_clock $entry [expr {$arrival + $shift}]]
     puts [format "SRAM clock, pass %d, %s: hold %.1f ps into, %.1f ps from, setup %.1f into, %.1f from, moved %+.1f ps" \
       $pass $name $into $from $setup_into $setup_from $shift]
-    dict set taps_taken $name [dict merge $entry [dict create net $net arrival $tap_arrival distance $distance]]
   }
-  estimate_parasitics -placement
-  dict for {name entry} $taps_taken {
-    set delay [expr {[clock_arrival [dict get $entry pin] clk_core slow] - [dict get $entry arrival]}]
-    dict set taps_taken $name delay $delay
-  }
+  measure_sram_clocks
 }
 join_fence
 detailed_placement

@@ -209,15 +209,13 @@ $(BUILD)/final.gds: $(STAMPS)/finish
 
 stitch: $(BUILD)/stitched.odb
 
-# Clock insertion delay, skew, port registers and clock-pin slew on the routed database
+# Clock insertion delay and skew by corner on the routed database
 CLOCK_DB ?= $(BUILD)/final.odb
-CLOCK_SLEW_LIMIT ?= 60
-.PHONY: clock_check
+.PHONY: clock_report
 
-clock_check:
+clock_report:
 	@mkdir -p $(BUILD)/logs
-	CLOCK_PART=arrival CLOCK_DB=$(CLOCK_DB) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) -log $(BUILD)/logs/clock_arrival.log scripts/clock_skew.tcl
-	CLOCK_PART=slew CLOCK_DB=$(CLOCK_DB) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) -log $(BUILD)/logs/clock_slew.log scripts/clock_skew.tcl
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) -log $(BUILD)/logs/clock_report.log scripts/clock_skew.tcl
 
 # Hand-off views: the Liberty model of each corner in a session of its own, then the abstract, SPEF, netlist, GDS and
 # SDCs, then a read-back of the LEF and TT model beside a small top and of the SPEF in OpenSTA
@@ -232,4 +230,6 @@ views: $(BUILD)/final.gds
 	  VIEW_PART=sdc VIEW_MODE=$$mode $(OPENROAD) -log $(BUILD)/logs/views_$$mode.log flow/views.tcl || exit 1; \
 	done
 	VIEW_PART=check $(OPENROAD) -log $(BUILD)/logs/views_check.log flow/views.tcl
-	$(FLOW_ENV) sta -no_init -no_splash -exit scripts/read_spef.tcl | tee $(BUILD)/views/spef_check.txt
+	$(FLOW_ENV) sta -no_init -no_splash -exit scripts/read_spef.tcl > $(BUILD)/views/spef_check.txt 2>&1; \
+	  status=$$?; cat $(BUILD)/views/spef_check.txt; \
+	  test $$status -eq 0 && grep -q "^Read back the netlist and three SPEF files" $(BUILD)/views/spef_check.txt

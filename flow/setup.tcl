@@ -31,8 +31,22 @@ proc read_layouts {} {
 }
 
 # Set wire parasitics
+# The placement estimate's wire capacitance per um is the platform's, scaled by the ratio of the routed extraction to
+# the estimate that scripts/wire_rc.tcl measured on r14's routed database: 1.07 on signal nets and 1.03 on clock nets.
+# Unscaled, the estimate read setup 17 ps better than the extraction on the same cells.
+set wire_cap_scale {signal 1.07 clock 1.03}
 proc set_parasitics {} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set setrc $::env(PLATFORM_DIR)/setRC.tcl
+  source $setrc
+  set file [open $setrc]
+  set text [read $file]
+  close $file
+  dict for {kind scale} $::wire_cap_scale {
+    if {![regexp -line "^set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $text -> resistance capacitance]} {
+      error "no set_wire_rc line for $kind nets in $setrc"
+    }
+    set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-[lindex [split $::env(ROUTING_LAYERS) -] end]
 }
 

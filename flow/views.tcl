@@ -60,7 +60,10 @@ if {$part eq "model"} {
   read_corner SS
   read_db $build/final.odb
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
-  file copy -force $build/eco.spef $views/$top.spef
+  # The kit's extraction rules have one process corner, so the SPEF of each corner is the same extraction
+  foreach corner {SS TT FF} {
+    file copy -force $build/eco.spef $views/${top}_$corner.spef
+  }
   file copy -force $build/final.v $views/$top.v
   file copy -force $build/final.gds $views/$top.gds
   puts "Wrote the LEF abstract, SPEF, netlist and GDS to $views"

@@ -1,24 +1,18 @@
-# Clock insertion delay, skew, port registers and clock-pin slew on a routed database
+# Clock insertion delay and skew by corner on a routed database
 # Reads the database named by CLOCK_DB, extracts its wires, and reports for each clock and each of the SS, FF and
-# TT corners the insertion delay (mean arrival at the register clock pins), the earliest and latest arrival and the
-# skew between them. It fails when a register on a port path lies more than PORT_SPREAD ps from its clock's mean at
-# any corner, or when a register clock pin's slew at TT exceeds CLOCK_SLEW_LIMIT ps. Run it through
-# 'make -f flow/flow.mk clock_check', which runs it twice: CLOCK_PART=arrival with the SS, FF and TT views loaded,
-# and CLOCK_PART=slew with the TT views alone, since a pin's slew property is the worst over the loaded corners.
-# The report goes to reports/clock_skew.rpt.
+# TT corners the insertion delay (mean arrival at the register clock pins), the earliest and latest arrival, the skew
+# between them, and the offsets of the registers on port paths from the mean. These are the figures that the records
+# and the integration notes give. Sign-off judges port-register skew and clock-pin slew itself, so this report
+# fails only where it cannot measure. The report goes to reports/clock_skew.rpt.
 source flow/setup.tcl
 set failures {}
-set part $::env(CLOCK_PART)
-if {$part ni {arrival slew}} {
-  error "CLOCK_PART is '$part', not arrival or slew"
-}
 
 # Read the views
 suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140
 set libdir $platform/lib/NLDM
-set corner_tags [expr {$part eq "arrival" ? {slow SS fast FF typical TT} : {typical TT}}]
+set corner_tags {slow SS fast FF typical TT}
 define_corners {*}[dict keys $corner_tags]
 foreach {corner tag} $corner_tags {
   foreach vt {L R SL} {
@@ -46,13 +40,11 @@ set_propagated_clock [all_clocks]
 # Extract the routed wires for every corner
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/clock_skew_$part.spef
+write_spef $build/clock_skew.spef
 foreach corner [dict keys $corner_tags] {
-  read_spef -corner $corner $build/clock_skew_$part.spef
+  read_spef -corner $corner $build/clock_skew.spef
 }
 sta::worst_slack_cmd max
-
-if {$part eq "arrival"} {
 
 # Registers on port paths
 set port_instances [port_registers]
@@ -85,9 +77,6 @@ foreach clock {clk_core clk_coder} {
       set early [expr {min($early, $offset)}]
       set late [expr {max($late, $offset)}]
       incr count
-      if {abs($offset) > $::env(PORT_SPREAD)} {
-        lappend failures [format "%s at %s is %.1f ps from the mean of %s" [get_full_name $pin] $corner $offset $clock]
-      }
     }
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
@@ -97,41 +86,14 @@ foreach clock {clk_core clk_coder} {
 }
 puts $report ""
 puts $report "Times in ps. Insertion is the mean arrival; skew is latest minus earliest; port columns are offsets from the"
-puts $report "mean of the registers on port paths, limit $::env(PORT_SPREAD) ps at every corner."
-puts $report ""
+puts $report "mean of the registers on port paths."
 close $report
-} else {
-
-# Clock-pin slew at TT
-set report [open $reports/clock_skew.rpt a]
-set slowest 0.0
-set slowest_pin ""
-foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"] {
-  set slew [get_property $pin slew_max]
-  if {$slew > $slowest} {
-    set slowest $slew
-    set slowest_pin [get_full_name $pin]
-  }
-}
-puts $report [format "Slowest register clock-pin slew at TT: %.1f ps at %s, limit %s ps" $slowest $slowest_pin \
-  $::env(CLOCK_SLEW_LIMIT)]
-if {$slowest > $::env(CLOCK_SLEW_LIMIT)} {
-  lappend failures [format "clock-pin slew %.1f ps at TT at %s exceeds %s ps" $slowest $slowest_pin \
-    $::env(CLOCK_SLEW_LIMIT)]
-}
-if {$slowest == 0.0} {
-  lappend failures "no clock-pin slew was read"
-}
-puts $report ""
-close $report
-}
 
 puts [read [open $reports/clock_skew.rpt]]
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {
     puts "FAIL $failure"
   }
-  puts "[llength $failures] clock checks failed"
+  puts "[llength $failures] clock figures could not be measured"
   exit 1
 }
-puts "Clock checks passed"

@@ -11,7 +11,10 @@ read_liberty $libdir/fakeram_256x64.lib
 read_liberty $libdir/fakeram7_128x64.lib
 read_verilog $views/$top.v
 link_design $top
-read_spef $views/$top.spef
-set nets [llength [get_nets *]]
-set annotated [report_parasitic_annotation]
-puts "SPEF read into OpenSTA: $nets nets in the netlist"
+puts "Netlist $views/$top.v: [llength [get_cells *]] cells, [llength [get_nets *]] nets"
+foreach corner {SS TT FF} {
+  read_spef $views/${top}_$corner.spef
+  puts "SPEF $views/${top}_$corner.spef read"
+  report_parasitic_annotation
+}
+puts "Read back the netlist and three SPEF files"

@@ -86,7 +86,7 @@ the check that stands in: every start of every run is held to 12 cycles.
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make place_timing` | synthesis, floorplan, power grid, scan swap and placement, with placed timing at SS |
 | `make finish` | goes on with scan stitching, clock trees, routing, the ECO stage (`ECO=1` to edit), fill, the final netlist and GDS |
-| `make clock_check` | insertion delay, skew, port registers and TT clock-pin slew on the routed database |
+| `make clock_report` | insertion delay and skew by corner on the routed database, for the records and the integration notes |
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |

@@ -24,27 +24,35 @@ base_floorplan: $(BUILD)/pdn.odb
 power_sources: $(BUILD)/placed.odb
 	python3 scripts/feed_points.py $(BUILD)/placed.def signoff/rsm_power.toml
 
-# Every stage from a clean checkout to GDS, then the sign-off command and the own checks
+# Every stage of both revisions from a clean checkout to GDS, then the sign-off command, the own checks and the
+# views of each
 SIGNOFF_OUT := build/signoff_full
 signoff:
 	$(MAKE) --no-print-directory finish BUILD=build/rsm CONTINUE_ON_SPREAD=1
+	$(MAKE) --no-print-directory final_layout
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/rsm.toml -j 8 --record --out $(SIGNOFF_OUT)/rsm > $(SIGNOFF_OUT)/rsm.log 2>&1 || status=1; \
-	tail -40 $(SIGNOFF_OUT)/rsm.log; \
-	echo "own check: cell count against the plan, then Vt share on the final netlist"; \
-	python3 scripts/check_cells.py build/rsm/synth.v || status=1; \
-	python3 scripts/check_cells.py build/rsm/final.v --no-size || status=1; \
-	echo "own check: floorplan"; \
-	python3 scripts/check_floorplan.py build/rsm/placed.def build/rsm/reports/floorplan.json || status=1; \
-	echo "own check: scan shift through every chain"; \
-	python3 scripts/scan_shift.py --map build/rsm/reports/scan_chains.txt --netlist build/rsm/final.v --work build/rsm/scan_shift || status=1; \
-	echo "clock report: insertion delay and skew by corner"; \
-	$(MAKE) --no-print-directory clock_report BUILD=build/rsm || status=1; \
+	for level in rsm:63300 rsm_final:67300; do \
+	  name=$${level%%:*}; planned=$${level#*:}; build=build/$$name; \
+	  echo "== $$name"; \
+	  signoff run signoff/$$name.toml -j 8 --record --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_OUT)/$$name.log 2>&1 || status=1; \
+	  tail -40 $(SIGNOFF_OUT)/$$name.log; \
+	  echo "own check: cell count against the plan, then Vt share on the final netlist"; \
+	  python3 scripts/check_cells.py $$build/synth.v --planned $$planned || status=1; \
+	  python3 scripts/check_cells.py $$build/final.v --no-size || status=1; \
+	  echo "own check: floorplan"; \
+	  python3 scripts/check_floorplan.py $$build/placed.def $$build/reports/floorplan.json || status=1; \
+	  echo "own check: scan shift through every chain"; \
+	  python3 scripts/scan_shift.py --map $$build/reports/scan_chains.txt --netlist $$build/final.v --work $$build/scan_shift || status=1; \
+	  echo "clock report: insertion delay and skew by corner"; \
+	  $(MAKE) --no-print-directory clock_report BUILD=$$build || status=1; \
+	  echo "hand-off views"; \
+	  $(MAKE) --no-print-directory views BUILD=$$build || status=1; \
+	done; \
+	echo "own check: final revision's macros against the base floorplan"; \
+	python3 scripts/check_frozen_macros.py build/rsm/base_floorplan.def build/rsm_final/placed.def || status=1; \
 	echo "own check: four-state reset simulation"; \
 	./scripts/xcheck.sh build/xcheck || status=1; \
-	echo "hand-off views"; \
-	$(MAKE) --no-print-directory views BUILD=build/rsm || status=1; \
 	exit $$status
 
 # Four-state reset simulation in Icarus

@@ -219,8 +219,10 @@ clock_report:
 
 # Hand-off views: the Liberty model of each corner in a session of its own, then the abstract, SPEF, netlist, GDS and
 # SDCs, then a read-back of the LEF and TT model beside a small top and of the SPEF in OpenSTA
+# They are written from a finished build (make finish, or final_layout for the final revision), which is not remade here.
 .PHONY: views
-views: $(BUILD)/final.gds
+views:
+	@test -f $(BUILD)/final.gds -a -f $(BUILD)/final.odb || { echo "no finished layout in $(BUILD)"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	for corner in SS TT FF; do \
 	  VIEW_PART=model VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log flow/views.tcl || exit 1; \

@@ -90,7 +90,7 @@ the check that stands in: every start of every run is held to 12 cycles.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the own checks; it takes hours |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of each; it takes about thirteen hours, most of it in detailed routing |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

@@ -98,9 +98,11 @@ View                 Contents
 ===================  ============================================
 GDS                  the full layout, cells and macros as instances
 LEF                  abstract with pins, obstructions on M1 to M7
-Liberty              timing at SS and FF, one file per corner
+Liberty              timing at SS, TT and FF, one file per corner
 Verilog netlist      the final netlist, scan chains stitched
-SPEF                 extracted parasitics of the final layout
+SPEF                 extracted parasitics of the final layout, one file
+                     per corner (the kit's extraction rules have one
+                     process corner, so the three are the same)
 SDC                  ``func`` and ``shift`` constraints of the block
 ===================  ============================================
 

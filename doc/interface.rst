@@ -11,31 +11,31 @@ or a testbench from it without reading the RTL.
 Ports
 -----
 
-=================  =====  ========  ============  =====================================================
-Port               Dir    Width     Clock         Description
-=================  =====  ========  ============  =====================================================
-``clk_core``       in     1                       core clock, 983.04 MHz
-``rst_core_n``     in     1         async         core reset, active low
-``clk_coder``      in     1                       coder clock, 737.28 MHz, asynchronous to ``clk_core``
-``rst_coder_n``    in     1         async         coder reset, active low
-``cmd_valid``      in     1         ``clk_core``  command word valid
-``cmd_data``       in     64        ``clk_core``  command word
-``cmd_last``       in     1         ``clk_core``  last word of a command packet
-``cmd_ready``      out    1         ``clk_core``  command word accepted when high with ``cmd_valid``
-``cw_valid``       in     1         ``clk_coder`` codeword word valid
-``cw_data``        in     64        ``clk_coder`` codeword header or data word
-``cw_last``        in     1         ``clk_coder`` last word of a codeword
-``cw_ready``       out    1         ``clk_coder`` codeword word accepted when high with ``cw_valid``
-``re_valid``       out    1         ``clk_core``  RE beat valid
-``re_data``        out    128       ``clk_core``  four REs, 16-bit I above 16-bit Q each
-``re_last``        out    1         ``clk_core``  last beat (beat 17) of a narrowband-symbol
-``re_tag``         out    30        ``clk_core``  cell, narrowband, subframe, symbol and beat of the beat
-``re_ready``       in     1         ``clk_core``  beat accepted when high with ``re_valid``
-``scan_en``        in     1                       scan shift enable, 0 in functional mode
-``scan_mode``      in     1                       scan test mode, 0 in functional mode
-``scan_in``        in     16                      scan chain inputs
-``scan_out``       out    16                      scan chain outputs
-=================  =====  ========  ============  =====================================================
+===============  ===  =====  =============  =======================================================
+Port             Dir  Width  Clock          Description
+===============  ===  =====  =============  =======================================================
+``clk_core``     in   1                     core clock, 983.04 MHz
+``rst_core_n``   in   1      async          core reset, active low
+``clk_coder``    in   1                     coder clock, 737.28 MHz, asynchronous to ``clk_core``
+``rst_coder_n``  in   1      async          coder reset, active low
+``cmd_valid``    in   1      ``clk_core``   command word valid
+``cmd_data``     in   64     ``clk_core``   command word
+``cmd_last``     in   1      ``clk_core``   last word of a command packet
+``cmd_ready``    out  1      ``clk_core``   command word accepted when high with ``cmd_valid``
+``cw_valid``     in   1      ``clk_coder``  codeword word valid
+``cw_data``      in   64     ``clk_coder``  codeword header or data word
+``cw_last``      in   1      ``clk_coder``  last word of a codeword
+``cw_ready``     out  1      ``clk_coder``  codeword word accepted when high with ``cw_valid``
+``re_valid``     out  1      ``clk_core``   RE beat valid
+``re_data``      out  128    ``clk_core``   four REs, 16-bit I above 16-bit Q each
+``re_last``      out  1      ``clk_core``   last beat (beat 17) of a narrowband-symbol
+``re_tag``       out  30     ``clk_core``   cell, narrowband, subframe, symbol and beat of the beat
+``re_ready``     in   1      ``clk_core``   beat accepted when high with ``re_valid``
+``scan_en``      in   1                     scan shift enable, 0 in functional mode
+``scan_mode``    in   1                     scan test mode, 0 in functional mode
+``scan_in``      in   16                    scan chain inputs
+``scan_out``     out  16                    scan chain outputs
+===============  ===  =====  =============  =======================================================
 
 Every stream uses a valid/ready handshake. A word moves in each rising edge
 of its clock at which both valid and ready are high. A source must hold valid
@@ -120,20 +120,20 @@ Bits     Field        Meaning
 
 UE, word 0 (repetition settings) and word 1 (allocation):
 
-=======  ===========  =================================================
-Bits     Field        Meaning
-=======  ===========  =================================================
-w0 63:60 type         4
-w0 55:48 ue           UE index 0 to 255
-w0 43:32 reps         repetitions R, 1 to 2048
-w0 23:20 nb           first narrowband 0 to 15
-w0 16    hop_en       1: the timeline hops
-w0 12    qam16        0: QPSK, 1: 16QAM
-w0 10:8  start_sym    first data symbol, 1 to 4
-w1 15:0  rnti         RNTI of the UE
-w1 26:24 prb_start    first allocated PRB within the narrowband, 0 to 5
-w1 30:28 prb_num      allocated PRBs, 1 to 6, with prb_start + prb_num <= 6
-=======  ===========  =================================================
+========  =========  =====================================================
+Bits      Field      Meaning
+========  =========  =====================================================
+w0 63:60  type       4
+w0 55:48  ue         UE index 0 to 255
+w0 43:32  reps       repetitions R, 1 to 2048
+w0 23:20  nb         first narrowband 0 to 15
+w0 16     hop_en     1: the timeline hops
+w0 12     qam16      0: QPSK, 1: 16QAM
+w0 10:8   start_sym  first data symbol, 1 to 4
+w1 15:0   rnti       RNTI of the UE
+w1 26:24  prb_start  first allocated PRB within the narrowband, 0 to 5
+w1 30:28  prb_num    allocated PRBs, 1 to 6, with prb_start + prb_num <= 6
+========  =========  =====================================================
 
 Out-of-range values (a cell above 5, R of 0, a start symbol of 0 or above 4,
 an allocation past the narrowband's sixth PRB) give undefined output for the

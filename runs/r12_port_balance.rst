@@ -1,5 +1,5 @@
 Run r12: port registers balanced on the clock tree
-=================================================
+==================================================
 
 The netlist of the frozen RTL was built in an empty build folder with the
 flow of 56b5ac3 and then c9fcc9d (``make -f flow/flow.mk cts``, four

@@ -95,12 +95,21 @@ if {$part eq "model"} {
   }
   set master [$inst getMaster]
   set cell [get_lib_cells */$top]
-  set arcs [llength [get_timing_edges -of_objects [get_cells u_block]]]
+  set lef_pins [llength [$master getMTerms]]
+  set lib_pins [llength [get_lib_pins -of_objects $cell]]
+  set file [open $views/${top}_TT.lib]
+  set arcs [regexp -all {\mtiming\s*\(\s*\)} [read $file]]
+  close $file
   puts [format "LEF abstract: %s, %.1f x %.1f um, %d pins" $top [expr {[$master getWidth] / 1000.0}] \
-    [expr {[$master getHeight] / 1000.0}] [llength [$master getMTerms]]]
-  puts "TT model: [get_full_name $cell] with $arcs timing arcs"
-  if {$arcs == 0} {
-    error "the TT model of $top has no timing arcs"
+    [expr {[$master getHeight] / 1000.0}] $lef_pins]
+  puts "TT model: [get_full_name $cell] with $lib_pins pins and $arcs timing groups"
+  # Every pin but the two clocks and the supplies carries at least one timing group
+  if {$lib_pins == 0 || $arcs < $lib_pins - 2} {
+    error "the TT model of $top has $arcs timing groups for $lib_pins pins"
+  }
+  # The model lists each bus once more than its bits
+  if {$lib_pins < $lef_pins} {
+    error "the TT model of $top has $lib_pins pins, its LEF abstract $lef_pins"
   }
 } else {
   error "VIEW_PART is '$part', not model, abstract, sdc or check"

@@ -43,8 +43,29 @@ The two clocks are asynchronous to each other. The only crossing is the
 codeword FIFO, with Gray-coded pointers and two-stage synchronizers, so you
 must time the two clocks as unrelated. In scan shift both clock pins run at
 100 MHz from the tester. Port timing counts from the mean clock arrival at
-the block's port registers, which lie within 30 ps of that mean. The Liberty
-view gives each port's budget against the clock pin.
+the block's port registers. The Liberty view gives each port's timing
+against the clock pin, with the block's own insertion delay inside it, so
+the top balances its tree to each clock pin with the insertion below taken
+as that pin's latency.
+
+Insertion delay from the clock pin to the registers, on the routed base
+revision (r16, extracted parasitics), in ps:
+
+=============  ======  =========  =====  =================================
+Clock          Corner  Insertion  Skew   Port registers against the mean
+=============  ======  =========  =====  =================================
+``clk_core``   SS      378.8      119.2  -39.4 to +46.2
+``clk_core``   TT      288.1      98.2   -25.9 to +40.3
+``clk_core``   FF      239.0      89.1   -18.8 to +38.0
+``clk_coder``  SS      169.4      22.0   -15.8 to 0.0
+``clk_coder``  TT      127.2      16.2   -10.6 to 0.0
+``clk_coder``  FF      104.2      13.7   -7.9 to 0.0
+=============  ======  =========  =====  =================================
+
+The final revision's tree, from its clock-tree stage (r18), has a
+``clk_core`` insertion of 417.2 ps at SS and 260.8 ps at FF on placement
+parasitics, against 418.8 and 260.8 ps for the base at the same stage
+(r17). Its routed figures are not yet measured.
 
 Resets
 ------
@@ -72,7 +93,8 @@ at a pitch of no more than 20 um for each net over the whole outline, and a
 via stack at every crossing. The static IR drop limit of 3% per rail is
 shared between the levels, because the drops add: the block is designed for
 1.5% from those feed points, which leaves 1.5% for the SoC's own mesh down
-to M8.
+to M8. The sign-off's static analysis of the routed base, fed at those
+crossings, reads 8.1 mV, 1.15% of 0.7 V (r16), at 69.8 mW.
 
 Revisions
 ---------
@@ -105,6 +127,13 @@ SPEF                 extracted parasitics of the final layout, one file
                      process corner, so the three are the same)
 SDC                  ``func`` and ``shift`` constraints of the block
 ===================  ============================================
+
+For the base revision the views were built from r14's routed database and
+read back once (r16): the LEF abstract and the TT model into OpenROAD beside
+a small top that instantiates the block (270.0 x 135.0 um, 335 pins, 483
+timing groups), and the netlist with the three SPEF files into OpenSTA
+(321,601 cells with fill, 67,662 nets). The final revision's views are not
+yet built.
 
 The Liberty views are written in one session per corner, because with
 several corners loaded the fast view takes the slow clock-to-output and

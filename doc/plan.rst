@@ -465,6 +465,14 @@ of a new cell. Where the router still stops on a pin without access, the
 nets of its cell are routed afresh and the route is run again, up to four
 times. Fill and the GDS start from the ECO's database.
 
+The router raises DRT-1231 when none of a pin's access points lies inside
+the box of the worker that has ripped its net up, and each ECO route is a
+whole pass of the router over the die (about 40 minutes an iteration at
+eight threads). In r16 both attempts stopped in the third iteration on the
+D pins of untouched read-data registers of bank 0, so the retry costs a
+whole route each time, and the new cell next to those registers that causes
+it is still to be found.
+
 RTL freeze
 ----------
 

@@ -36,16 +36,27 @@ r14    a4ef904     global route        +15.2     0            0        10.0   0 
 r14    a4ef904     detailed route      +16.7     0            0        -1.0   \-        0    \-        routed sign-off: hold 1 ep, slew 79, clock slew 27
 r15    99cdb1c     detailed placement  +20.6     0            0        \-     \-        \-   10,113    final revision, 66,023 cells
 r15    c75a50c *   global route        +15.2     0            0        9.6    0         \-   \-        final: -107.3 before repair (base -53.1)
+r16    0da04ae *   whole sign-off      +16.7     0            0        -1.0   \-        0    10,439    r14 routed: 24 pass; slack, slew, clock slew open
+r16    f9f9779 *   routed ECO          \-        \-           \-       \-     \-        \-   \-        28 cells; DRT-1231 twice, in bank 0 read data
+r17    b6d489b     clock trees         +39.8     0            0        10.0   \-        \-   \-        wire RC scaled; ports -14.1 to +10.8 ps
+r17    b6d489b     global route        +18.1     0            0        8.9    0         \-   \-        +1.3 before repair (r14 -53.1)
+r18    8d6960a     clock trees         +40.1     0            0        9.9    \-        \-   \-        final revision, clean clone; ports within 17.3
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
 tree while the change was being written, and the commit took that change.
-r04 to r06 also held the mapper rework of 413c12c in progress.
+r04 to r06 also held the mapper rework of 413c12c in progress. The r16
+rows mark the stages up to routing as r14's (a4ef904): r16 reused r14's
+routed database, with the commit named for the stage that it ran.
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r05_placement_closure.rst, r11_clock_tree_and_route.rst, r12_port_balance.rst,
 r13_first_whole_signoff.rst (routed: sign-off figures, hold at FF),
-r14_closure.rst (path groups at every stage), r15_base_against_final_placed.rst.
+r14_closure.rst (path groups at every stage), r15_base_against_final_placed.rst,
+r16_routed_signoff_and_eco.rst (whole sign-off of r14's routed database, the
+ECO's DRT-1231 stops). r17 (base) and r18 (final revision) are clean clones
+of b6d489b and 8d6960a, still running at the time of writing: r17 in
+detailed routing, r18 stopped after its clock trees by design.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and
 failing endpoints are over every path group.
 

@@ -8,49 +8,55 @@ codeword, scrambles and modulates it, and hands resource elements to the
 precoder and IFFT neighbor. It is a flat ASAP7 block at 983.04 MHz with 11
 SRAM macros in an L-shaped outline.
 
-![routed design, r13](runs/route.png)
+![routed design, r14](runs/route.png)
 
 ## Targets
 
 Each figure names the run that made it (table in `runs/index.rst`). The
-base revision `rsm` is from r14, `make signoff` in a clean checkout, which
-reached detailed routing, and from r13, the last whole sign-off run; the
-final revision `rsm_final` (NR coexistence reservation, built from
-`eco/final.patch` in the base's outline, pins and macro placement) has been
-placed and globally routed (r15).
+base revision `rsm` is from r16, the whole sign-off of r14's routed
+database, whose stages up to routing ran with the functional constraints
+before the reset ports were bounded again, so it is not yet a sign-off of a
+clean checkout (r17, running, is). The final revision `rsm_final` (NR
+coexistence reservation, built from `eco/final.patch` in the base's
+outline, pins and macro placement) has been globally routed (r15) and, from
+a clean checkout, built to its clock trees (r18).
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +16.7 ps, met at every corner (r14 routed sign-off, before the ECO) | global route, repaired: +15.2 ps (r15) |
-| hold, `func` and `shift` | met at every corner | -1.0 ps at FF on one chain hop, SS and TT met (r14 routed sign-off, before the ECO), open | global route: +9.6 ps at FF, +12.2 SS (r15) |
-| slew | Liberty's and the SDC's limits | 79 pins over at SS, worst 369 ps (r14 routed sign-off, before the ECO; r13: 353, 474 ps), open | not routed |
-| port registers around the mean clock arrival | within 30 ps (sign-off: 5% of the period) | sign-off passes (r14 routed); -46.0 to +49.0 ps at SS after the tree, over the own 30 ps, open | -13.9 to +4.6 ps at SS after the tree (r15) |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | 407.9 ps mean (spread 131.9) after the tree (r14), open | 418.6 ps (spread 104.1) after the tree (r15) |
-| register clock-pin slew at TT | at most 60 ps | 92.9 ps, 27 pins over (r14 routed sign-off), open | not routed |
-| IR drop | at most 3% | 1.15% (r13); not yet read on r14 | not routed |
-| DRC, LVS, routing | clean | r14: 0 router markers, 0 antenna violations; deck and LVS last passed in r13 | not routed |
-| throughput `symbol_cycles` | at most 18 | 18 (bench `test=workload`) | 18 (`make final_sim`) |
-| latency `first_re_cycles` | at most 12 | 11 (bench `test=workload`) | 11 (`make final_sim`) |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +16.7 ps, met at every corner (r16) | global route, repaired: +15.2 ps (r15) |
+| hold, `func` and `shift` | met at every corner | -1.0 ps at FF on one chain hop, SS and TT met (r16), open | global route: +9.6 ps at FF, +12.2 SS (r15) |
+| slew | Liberty's and the SDC's limits | 79 pins over at SS, worst 369 ps (r16; r13: 353, 474 ps), open | not routed |
+| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes, 46.2 ps at SS (r16); after the tree -14.1 to +10.8 ps at SS (r17) | -15.8 to +9.0 ps at SS after the tree (r18) |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | 378.8 ps mean, skew 119.2 routed (r16); three attempts made, open | 417.2 ps after the tree (r18) |
+| register clock-pin slew at TT | at most 60 ps | 92.9 ps, 27 pins over (r16), open | not routed |
+| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.1 mV (r16) | not routed |
+| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r16) | not routed |
+| throughput `symbol_cycles` | at most 18 | 18 (r16 bench) | 18 (`make final_sim`) |
+| latency `first_re_cycles` | at most 12 | 11 (r16 bench) | 11 (`make final_sim`) |
 | die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline (sign-off `frozen`, r15) |
-| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r14) | 66,023, -1.9% (r15) |
-| utilization over the L | 50% (base), near 54% (final) | 51.6% (r14) | 53.6% (r15) |
-| SLVT share | at most 32% | 0.5% (r13) | 0% placed |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 |
-| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches | 99.1%, 98.8% |
-| scan | 16 chains shift | 16 chains stitched (r14); shift not yet checked on the final netlist | not routed |
+| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r16) | 66,023, -1.9% (r15) |
+| utilization over the L | 50% (base), near 54% (final) | 51.2% (r16) | 53.6% (r15) |
+| SLVT share | at most 32% | passes (r16 final netlist) | 0% placed |
+| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r16) | 26 of 30, 17 of 20 |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r16) | 99.1%, 98.8% |
+| scan | 16 chains shift | all 16 chains shift on the final netlist (r16) | not routed |
 
 The planned size replaces the specification's estimate of about 47,000
 instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-The base revision is not signed off. Its closure run r14 routed clean and
-met setup at every corner (+16.7 ps, where r13 missed by 16.4 ps), and the
-sign-off's timing checks on its routed database, before the ECO, failed
-only on one hold endpoint (-1.0 ps at FF), 79 slew pins and 27 register
-clock pins over the TT clock-slew limit. The ECO, fill, GDS and the whole
-sign-off run of r14 were not finished in that session. The final revision
-has been placed and globally routed (r15) but not routed in detail or
+The base revision is not signed off. The whole sign-off of r14's routed
+database (r16) passes 24 checks, among them LVS, DRC, routing, IR drop,
+equivalence, gate-level simulation, setup at every corner and the scan
+shift, and fails on one hold endpoint (-1.0 ps at FF), 79 slew pins, 27
+register clock pins over the TT clock-slew limit, the `tool:` row below,
+and `record` (its figures were not recorded). The ECO that mends the first
+three placed its 28 cells, but its detailed routing stopped twice with
+DRT-1231 on untouched registers of bank 0's read data, and was stopped. The
+hand-off views of the base were built and read back from that database
+(r16). The final revision has been globally routed (r15), and rebuilt from
+a clean checkout to its clock trees (r18), but not routed in detail or
 signed off. Open items and their causes are in `signoff/pending` and in the
 records.
 

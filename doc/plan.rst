@@ -406,14 +406,16 @@ clock trees                 40 ps       10 ps       5 ps        setup lost from 
                                                                 global-route wires (r13: +19.2 to
                                                                 -40.3 ps); hold as in r13, since
                                                                 25 ps left 14,371 endpoints short
-global route                15 ps       10 ps       5 ps        change from global-route to
+global route                15 ps       10 ps       10 ps       change from global-route to
                                                                 extracted parasitics (r13: setup
-                                                                +9 ps, hold -1 ps)
+                                                                +9 ps, hold -1 ps; r16: a chain
+                                                                hop lost 6 ps at FF)
 routed ECO                  5 ps        5 ps        5 ps        last few endpoints
 ==========================  ==========  ==========  ==========  ==================================
 
 Functional hold is repaired first with the test controls held low, then
-the shift paths with their own margin. A hold margin of 25 ps at the tree
+the shift paths, with their own margin at the tree stage and the
+functional one at global route. A hold margin of 25 ps at the tree
 stage, which would have covered the 28 ps that r13 lost to routed clock
 wires, left 14,371 functional endpoints short on a trial placement and
 stopped repair at its buffer limit, so the tree stage keeps 10 ps and the
@@ -436,19 +438,38 @@ Routing and ECO
 ---------------
 
 Signals route on M2 to M7 and clocks on M4 to M7, with the global router's
-capacity cut by a quarter on every layer. After global routing, slew and
-then timing are repaired on global-route parasitics, each followed by
-legalization inside an incremental global route. Detailed routing starts
-only with no overflow and setup within 50 ps.
+capacity cut by a quarter on every layer. After global routing, clock
+leaves, slew and then timing are repaired on global-route parasitics, each
+followed by legalization inside an incremental global route. Detailed
+routing starts only with no overflow and setup within 50 ps.
+
+Slew is repaired at global route with a margin of 35% below the limit
+(208 ps at SS) and capacitance with 20%. On r14's database, the routed
+slew of a pin ran 1.45 times its global-route figure at the 99th
+percentile and up to 2.1 times on a few long nets in the codeword store
+that single-drive scan registers drive 50 um west. Of the 104 routed pins
+over 320 ps at SS, 44 read over 256 ps at global route and 66 over 208 ps;
+the rest sit on those long nets and on a scan enable of 88 pins packed
+into 12 by 8 um, and are left to the ECO. The 35% margin buffers about 350
+nets.
+
+Register clock pins slower than 40 ps at SS on global-route parasitics get
+clock buffers (``flow/clock_leaves.tcl``): the registers of each such leaf
+net are split into groups within 20 um, and each group hangs on a buffer
+placed at the register nearest its centre, with the buffer's output marked as a clock net so that it
+routes on the clock layers. On r14's database global routing read 114 ps
+at the bank 4 read-data registers, which the tree stage had read at 65 ps
+on placement parasitics, and 40 leaf nets with 465 register pins were over
+40 ps. The leaves that only the detailed router makes slow (bank 2's elbow
+registers: 38 ps at global route, 95.7 ps routed) are left to the ECO.
 
 The ECO stage times SS setup and FF and SS hold on the route stage's
 extraction, and mends what misses by 5 ps with edits that the routing
 survives: faster threshold flavours of the same footprint on failing setup
-paths, a buffer at the centre of the loads of each net with too slow an
-edge, and a buffer ahead of each failing hold endpoint. A clock net whose
-register clock pins are slower than 55 ps at SS gets one clock buffer at
-the centre of its registers, driving all of them, so that they stay
-balanced among themselves: in r14 the slowest register clock pins hung on
+paths, a buffer at the load nearest the centre of the loads of each net
+with too slow an edge, and a buffer ahead of each failing hold endpoint. A clock net whose
+register clock pins are slower than 55 ps at SS gets clock buffers as at
+global route, one for each group of its registers within 20 um: in r14 the slowest register clock pins hung on
 leaf nets that the detailed router had taken round congestion in the
 codeword store (17 fF of wire for six pins within 20 um), and sign-off
 holds them to 60 ps at TT, where those wire-bound pins read within 3 ps of
@@ -459,19 +480,31 @@ Unchanged cells stay locked and only new cells move, each with a free site
 on both sides, because the detailed router picks pin access for a row of
 abutting cells together and in r14 an untouched register beside new cells
 lost its access (DRT-1231). The global router follows the edits
-incrementally, so only the changed nets get new guides. The nets whose pins
-changed are routed again, and so are the nets of every cell within 1.5 um
-of a new cell. Where the router still stops on a pin without access, the
-nets of its cell are routed afresh and the route is run again, up to four
-times. Fill and the GDS start from the ECO's database.
+incrementally, so only the changed nets get new guides. Every net of a
+new or swapped cell is routed again, clock nets included, since a clock
+buffer takes registers off its input net; of the nets of cells within
+1.5 um of a new cell, those with at most eight pins are routed again, and
+larger ones keep their wires for the router to mend where a new cell lands
+on them. Where the router still stops on a pin without access, the nets of
+its cell are routed afresh and the route is run again, up to four times.
+Fill and the GDS start from the ECO's database.
 
 The router raises DRT-1231 when none of a pin's access points lies inside
-the box of the worker that has ripped its net up, and each ECO route is a
-whole pass of the router over the die (about 40 minutes an iteration at
-eight threads). In r16 both attempts stopped in the third iteration on the
-D pins of untouched read-data registers of bank 0, so the retry costs a
-whole route each time, and the new cell next to those registers that causes
-it is still to be found.
+the box of the worker that has ripped its net up. In r16 both attempts
+stopped in the third iteration on the D pins of untouched read-data
+registers of bank 0, and each attempt was a whole pass of the router over
+the die (39 minutes for its first iteration at eight threads, 7,078
+violations). A dry run of the ECO on r14's database (``ECO_DRY_RUN=1``,
+r19), which makes the edits and lists the new cells and the nets to be
+routed again without routing them, found that the two failing registers
+sit 4 um from the nearest new cell, a hold buffer, and that of their nets
+only their scan enable (88 pins) had lost its wire, as the net of a
+neighbouring cell. With every neighbour's net routed again, 1,713 nets lost
+their wires for 28 new cells, while the clock nets whose registers had
+moved to new clock buffers kept their old wires. No route has been run
+since the change, so the cause is not proven. With the eight-pin bound and
+the changed clock nets, the same edits route 1,501 nets again, 12 of them
+clock nets (dry run, r19).
 
 RTL freeze
 ----------

@@ -8,6 +8,7 @@
 # from disk it crashed in the global router's net callback or stopped with RSZ-0074 in r13.
 # The database is written as eco.odb whether or not anything was mended, so that fill always starts from one stage.
 source flow/setup.tcl
+source flow/clock_leaves.tcl
 set stage_start [clock seconds]
 set failures {}
 
@@ -40,30 +41,6 @@ set electrical_misses [regexp -all -line {VIOLATED} $electrical]
 # Register clock pins slower than ECO_CLOCK_SLEW at SS, by clock net
 # Sign-off holds register clock pins to 60 ps at TT. Only SS and FF are loaded here; on r14's routed database the
 # slowest pins were wire-bound and read 95.7 ps at SS against sign-off's 92.9 at TT, so SS with a margin stands in.
-# Macro clock pins are left out: each hangs on a buffer of its own whose delay sets the SRAM clock offset.
-proc slow_clock_nets {limit} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set sinks {}
-    set slow 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] || [$master getType] eq "BLOCK"} continue
-      set pin [get_pins -quiet [$iterm getName]]
-      if {$pin eq ""} continue
-      lappend sinks $pin
-      if {[get_property $pin slew_max] > $limit} {
-        incr slow
-      }
-    }
-    if {$slow} {
-      dict set nets [$net getName] [list $slow $sinks]
-    }
-  }
-  return $nets
-}
 set slow_clocks [slow_clock_nets $::env(ECO_CLOCK_SLEW)]
 set slow_clock_pins 0
 dict for {name entry} $slow_clocks {
@@ -75,20 +52,6 @@ puts $report [format "%d register clock pins on %d clock nets slower than %s ps 
   [dict size $slow_clocks] $::env(ECO_CLOCK_SLEW)]
 puts $report ""
 flush $report
-
-# Centre of a list of pins, in microns
-proc pin_centre {pins} {
-  set units [[ord::get_db_block] getDefUnits]
-  set sx 0
-  set sy 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set count [llength $pins]
-  return [list [expr {$sx / double($count) / $units}] [expr {$sy / double($count) / $units}]]
-}
 
 # The faster flavour of a cell, or nothing
 proc faster_flavour {master} {
@@ -117,16 +80,10 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   set_global_routing_layer_adjustment M3-M7 $::env(ROUTE_ADJUST_UPPER)
   global_route -start_incremental
 
-  # Clock pins: one clock buffer beside the registers of each slow clock net, driving all of them, so that the net's
-  # registers stay balanced among themselves and the long wire ends at the buffer's input
-  set clock_buffers 0
-  dict for {name entry} $slow_clocks {
-    set sinks [lindex $entry 1]
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $sinks -location [pin_centre $sinks] \
-      -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
-    incr clock_buffers
-  }
-  puts [format "Clock: %d clock nets buffered" $clock_buffers]
+  # Clock pins: the registers of each slow clock net hang on new clock buffers, one for each group of registers within
+  # 20 um, at the group's centre, so that the long wire ends at the buffers' inputs
+  set clock_buffers [llength [buffer_slow_clocks $slow_clocks $::env(ECO_CLOCK_BUFFER) 20 eco_clock]]
+  puts [format "Clock: %d clock buffers on %d nets" $clock_buffers [dict size $slow_clocks]]
 
   # Setup: faster flavours on the data cells of each failing path, worst first
   set swapped 0
@@ -173,7 +130,7 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
     dict for {net pins} $loads {
       set count [llength $slew_buffers]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [dict values $pins] \
-        -location [pin_centre [dict values $pins]] -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+        -location [pin_near_centre [dict values $pins]] -buffer_name eco_slew_$count -net_name eco_slew_net_$count
       lappend slew_buffers eco_slew_$count
     }
     puts [format "Slew pass %d: %d nets buffered, %d buffers so far" $pass [dict size $loads] [llength $slew_buffers]]
@@ -255,11 +212,25 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
       }
     }
   }
+  # Every net of a new or swapped cell is routed again, clock nets too, since a clock buffer takes registers off its
+  # input net. Of the neighbours' nets only small ones are: in r14 the neighbours brought in scan enables of up to 88
+  # pins, so that 1,713 nets spread over the codeword store were routed again for 28 new cells, the router's first
+  # pass took 39 minutes, and it stopped twice with DRT-1231 on registers 4 um from the nearest new cell that shared
+  # such a scan enable. A large net keeps its wire, and the router mends it where a new cell lands on it.
   set touched {}
-  foreach inst [concat $changed [dict values $neighbours]] {
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach inst [dict values $neighbours] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && \
+          [llength [$net getITerms]] <= $::env(ECO_NEIGHBOUR_PINS)} {
         dict set touched [$net getName] $net
       }
     }
@@ -276,6 +247,26 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   puts $report [format "ECO: %d nets of %d changed and %d neighbouring cells routed again" [dict size $touched] \
     [llength $changed] [dict size $neighbours]]
   puts $report ""
+
+  # A dry run stops here, with the new cells and the nets to be routed again listed, and writes no database
+  if {$::env(ECO_DRY_RUN)} {
+    set units [$block getDefUnits]
+    set listing [open $reports/eco_dry_run.txt w]
+    puts $listing "# New cells and their locations (um), from flow/eco.tcl with ECO_DRY_RUN=1"
+    foreach inst $changed {
+      lassign [$inst getLocation] x y
+      puts $listing [format "cell %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    }
+    dict for {name net} $touched {
+      puts $listing "net $name [llength [$net getITerms]]"
+    }
+    close $listing
+    close $report
+    puts [read [open $reports/eco.rpt]]
+    puts "ECO dry run: [llength $changed] cells, [dict size $touched] nets to route again, listed in $reports/eco_dry_run.txt"
+    exit 0
+  }
 
   # Route, and where a pin is still left without access, route its cell's nets afresh as well
   # The incremental global route gives guides to the changed nets; the nets whose wires were destroyed keep their

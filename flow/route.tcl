@@ -1,5 +1,6 @@
 # Global and detailed routing
 source flow/setup.tcl
+source flow/clock_leaves.tcl
 set stage_start [clock seconds]
 set failures {}
 
@@ -48,8 +49,31 @@ report_groups $report "Timing after global route, before repair, global-route pa
 # the moved cells. Repair in one session with the global route, as here, runs clean; in r13 repair_timing on a
 # database whose global route had not been made in the same session stopped with GRT-0229.
 set repair_start [clock seconds]
-repair_design
 global_route -start_incremental
+# insert_buffer legalizes each new cell with the detailed placer, whose grid exists only once it has run in the
+# session: without this run, which moves nothing on the legal placement, insert_buffer stopped with SIGFPE in
+# dpl::Opendp::pointOffMacro (r19).
+join_fence
+detailed_placement
+
+# Register clock pins slower than ROUTE_CLOCK_SLEW at SS get clock buffers beside them, one for each group of
+# registers within 20 um (flow/clock_leaves.tcl). In r14 global routing read 114 ps at the bank 4 read-data
+# registers, which the tree stage had read at 65 ps on placement parasitics; the routed figure was 83 ps at SS against
+# sign-off's 60 ps at TT.
+set slow_clocks [slow_clock_nets $::env(ROUTE_CLOCK_SLEW)]
+set slow_pins 0
+dict for {name entry} $slow_clocks {
+  incr slow_pins [lindex $entry 0]
+}
+set clock_buffers [buffer_slow_clocks $slow_clocks $::env(ECO_CLOCK_BUFFER) 20 route_clock]
+puts $report [format "Clock leaves: %d register clock pins on %d nets over %s ps at SS, %d clock buffers added" \
+  $slow_pins [dict size $slow_clocks] $::env(ROUTE_CLOCK_SLEW) [llength $clock_buffers]]
+
+# Slew and capacitance with a margin below the limits
+# Routed slews in r14 ran up to 1.45 times the global-route figure at the 99th percentile and 2.1 times on a few
+# long nets through the codeword store; at SS, 44 of the 104 routed misses read over 256 ps at global route and 66
+# over 208 ps. The margin buffers the nets over ROUTE_SLEW_MARGIN percent below the limit.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 join_fence
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -58,7 +82,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 5
+# The shift paths get the same margin as the functional ones: in r16 a chain hop lost 6 ps at FF from global route to
+# the routed database and missed by 1.0 ps.
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 5
 global_route -start_incremental
 join_fence
 detailed_placement
@@ -66,6 +92,21 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 global_connect
 estimate_parasitics -global_routing
 set worst_setup [report_groups $report "Timing after repair at global route, global-route parasitics"]
+set slow_after [slow_clock_nets $::env(ROUTE_CLOCK_SLEW)]
+set slow_pins 0
+set slowest 0.0
+dict for {name entry} $slow_after {
+  incr slow_pins [lindex $entry 0]
+  foreach pin [lindex $entry 1] {
+    set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+  }
+}
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [utl::teeStringEnd]
+puts $report [format "After repair: %d register clock pins on %d nets over %s ps at SS (slowest %.1f ps), %d slew or capacitance misses" \
+  $slow_pins [dict size $slow_after] $::env(ROUTE_CLOCK_SLEW) $slowest [regexp -all -line {VIOLATED} $electrical]]
+puts $report ""
 puts $report [format "Repair at global route %.1f min" [expr {([clock seconds] - $repair_start) / 60.0}]]
 puts $report ""
 puts $report [format "Global route %.1f min" [expr {([clock seconds] - $global_start) / 60.0}]]

@@ -49,17 +49,17 @@ the top balances its tree to each clock pin with the insertion below taken
 as that pin's latency.
 
 Insertion delay from the clock pin to the registers, on the routed base
-revision (r16, extracted parasitics), in ps:
+revision (r17, a clean clone, extracted parasitics), in ps:
 
 =============  ======  =========  =====  =================================
 Clock          Corner  Insertion  Skew   Port registers against the mean
 =============  ======  =========  =====  =================================
-``clk_core``   SS      378.8      119.2  -39.4 to +46.2
-``clk_core``   TT      288.1      98.2   -25.9 to +40.3
-``clk_core``   FF      239.0      89.1   -18.8 to +38.0
-``clk_coder``  SS      169.4      22.0   -15.8 to 0.0
-``clk_coder``  TT      127.2      16.2   -10.6 to 0.0
-``clk_coder``  FF      104.2      13.7   -7.9 to 0.0
+``clk_core``   SS      388.4      95.1   -16.5 to +12.9
+``clk_core``   TT      296.0      68.5   -14.0 to +13.7
+``clk_core``   FF      246.0      54.7   -12.9 to +14.9
+``clk_coder``  SS      171.9      10.3   0.0 to +4.3
+``clk_coder``  TT      129.1      10.7   0.0 to +5.8
+``clk_coder``  FF      105.7      11.5   0.0 to +6.5
 =============  ======  =========  =====  =================================
 
 The final revision's tree, from its clock-tree stage (r18), has a
@@ -94,7 +94,8 @@ via stack at every crossing. The static IR drop limit of 3% per rail is
 shared between the levels, because the drops add: the block is designed for
 1.5% from those feed points, which leaves 1.5% for the SoC's own mesh down
 to M8. The sign-off's static analysis of the routed base, fed at those
-crossings, reads 8.1 mV, 1.15% of 0.7 V (r16), at 69.8 mW.
+crossings, reads 8.05 mV on VSS, 1.15% of 0.7 V, and 6.79 mV on VDD (r17),
+at 69.9 mW.
 
 Revisions
 ---------
@@ -128,11 +129,12 @@ SPEF                 extracted parasitics of the final layout, one file
 SDC                  ``func`` and ``shift`` constraints of the block
 ===================  ============================================
 
-For the base revision the views were built from r14's routed database and
-read back once (r16): the LEF abstract and the TT model into OpenROAD beside
-a small top that instantiates the block (270.0 x 135.0 um, 335 pins, 483
+For the base revision the views were built from r17's routed database and
+read back once: the LEF abstract and the TT model into OpenROAD beside a
+small top that instantiates the block (270.0 x 135.0 um, 335 pins, 483
 timing groups), and the netlist with the three SPEF files into OpenSTA
-(321,601 cells with fill, 67,662 nets). The final revision's views are not
+(321,842 cells with fill, 67,279 nets; OpenSTA reported 1,230 drivers
+without parasitics, not looked into). The final revision's views are not
 yet built.
 
 The Liberty views are written in one session per corner, because with

@@ -447,7 +447,7 @@ Slew is repaired at global route with a margin of 35% below the limit
 (208 ps at SS) and capacitance with 20%. On r14's database, the routed
 slew of a pin ran 1.45 times its global-route figure at the 99th
 percentile and up to 2.1 times on a few long nets in the codeword store
-that single-drive scan registers drive 50 um west. Of the 104 routed pins
+that single-drive scan registers drive 50 um west. Of the 108 routed pins
 over 320 ps at SS, 44 read over 256 ps at global route and 66 over 208 ps;
 the rest sit on those long nets and on a scan enable of 88 pins packed
 into 12 by 8 um, and are left to the ECO. The 35% margin buffers about 350
@@ -459,8 +459,8 @@ net are split into groups within 20 um, and each group hangs on a buffer
 placed at the register nearest its centre, with the buffer's output marked as a clock net so that it
 routes on the clock layers. On r14's database global routing read 114 ps
 at the bank 4 read-data registers, which the tree stage had read at 65 ps
-on placement parasitics, and 40 leaf nets with 465 register pins were over
-40 ps. The leaves that only the detailed router makes slow (bank 2's elbow
+on placement parasitics, and 229 register clock pins on 40 leaf nets were
+over 40 ps (routed: 205 on 35 nets; ``scripts/slew_compare.py``, r19). The leaves that only the detailed router makes slow (bank 2's elbow
 registers: 38 ps at global route, 95.7 ps routed) are left to the ECO.
 
 The ECO stage times SS setup and FF and SS hold on the route stage's

@@ -71,8 +71,11 @@ puts $report [format "Clock leaves: %d register clock pins on %d nets over %s ps
 
 # Slew and capacitance with a margin below the limits
 # Routed slews in r14 ran up to 1.45 times the global-route figure at the 99th percentile and 2.1 times on a few
-# long nets through the codeword store; at SS, 44 of the 104 routed misses read over 256 ps at global route and 66
-# over 208 ps. The margin buffers the nets over ROUTE_SLEW_MARGIN percent below the limit.
+# long nets through the codeword store; at SS, 44 of the 108 routed misses read over 256 ps at global route and 66
+# over 208 ps. The margin buffers the nets over ROUTE_SLEW_MARGIN percent below the limit. Most of the rest hang on
+# single-drive elbow registers whose loads lie about 50 um away, and read half their routed slew at global route; a
+# 40 um bound on wire length (r19c) buffered 2,271 nets with 3,679 buffers, took 55 minutes and left the clock leaves
+# worse, so it is not used.
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 join_fence
 detailed_placement

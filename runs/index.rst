@@ -40,7 +40,12 @@ r16    0da04ae *   whole sign-off      +16.7     0            0        -1.0   \-
 r16    f9f9779 *   routed ECO          \-        \-           \-       \-     \-        \-   \-        28 cells; DRT-1231 twice, in bank 0 read data
 r17    b6d489b     clock trees         +39.8     0            0        10.0   \-        \-   \-        wire RC scaled; ports -14.1 to +10.8 ps
 r17    b6d489b     global route        +18.1     0            0        8.9    0         \-   \-        +1.3 before repair (r14 -53.1)
+r17    b6d489b     detailed route      +16.2     0            0        4.0    \-        0    \-        clean clone routed; 201 min at 8 threads
+r17    89de011     whole sign-off      +16.2     0            0        4.0    \-        0    10,421    24 pass; slew, clock slew open; recorded
 r18    8d6960a     clock trees         +40.1     0            0        9.9    \-        \-   \-        final revision, clean clone; ports within 17.3
+r18    cb1a530     global route        +15.4     0            0        7.1    0         \-   \-        final: -182.4 before repair; 111 clock buffers
+r19    cb1a530     global route        +18.1     0            0        10.0   0         \-   \-        clock leaves, slew 35% margin: 0 slew misses
+r19    cb1a530     ECO dry run         \-        \-           \-       \-     \-        \-   \-        r14's edits: 1,713 nets rerouted, now 1,501
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -54,9 +59,12 @@ r05_placement_closure.rst, r11_clock_tree_and_route.rst, r12_port_balance.rst,
 r13_first_whole_signoff.rst (routed: sign-off figures, hold at FF),
 r14_closure.rst (path groups at every stage), r15_base_against_final_placed.rst,
 r16_routed_signoff_and_eco.rst (whole sign-off of r14's routed database, the
-ECO's DRT-1231 stops). r17 (base) and r18 (final revision) are clean clones
-of b6d489b and 8d6960a, still running at the time of writing: r17 in
-detailed routing, r18 stopped after its clock trees by design.
+ECO's DRT-1231 stops), r19_route_stage_repair.rst (slew and clock leaves at
+global route, base and final revision by group, the ECO's dry run),
+r17_clean_routed_signoff.rst (a clean clone routed and signed off as a
+whole, with its own checks and views). r18 (final revision) is a clean
+clone of 8d6960a, built to its clock trees and, with the route stage of
+cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and
 failing endpoints are over every path group.
 

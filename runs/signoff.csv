@@ -1,15 +1,16 @@
 name,figure,value
+rsm,bench_first_re_cycles,11
 rsm,bench_symbol_cycles,18
-rsm,cell_area_um2,10383
+rsm,cell_area_um2,10420.6
 rsm,core_area_um2,35579.9
 rsm,die_area_um2,36450
-rsm,excepted_endpoints,436
+rsm,excepted_endpoints,328
 rsm,exceptions,14
-rsm,hold_slack_ns,-0.056936
+rsm,hold_slack_ns,0.004027
 rsm,max_delays_ns,1
 rsm,period_ns,1.01725
-rsm,power_mw,67.6777
-rsm,setup_slack_ns,-0.016441
-rsm,synth_cells,63252
-rsm,timed_endpoints,56176
-rsm,wire_length_um,512327
+rsm,power_mw,69.8598
+rsm,setup_slack_ns,0.016156
+rsm,synth_cells,63590
+rsm,timed_endpoints,56998
+rsm,wire_length_um,507487

@@ -1,12 +1,13 @@
 # Path-group table of a database, for comparing runs and revisions
-# Reads GROUP_DB (with GROUP_SPEF when given, else placement parasitics), the functional constraints and the flow's
-# path groups, adds the mapper's symbol scan as a group of its own, and writes the table to GROUP_REPORT: setup at
+# Reads GROUP_DB (with GROUP_SPEF when given; with GROUP_GLOBAL=1, global-route parasitics from a global route made
+# in the session with the route stage's capacity; else placement parasitics), the functional constraints and the
+# flow's path groups, adds the mapper's symbol scan as a group of its own, and writes the table to GROUP_REPORT: setup at
 # SS, hold at FF and SS.
 source flow/setup.tcl
 read_two_corners
 read_db $::env(GROUP_DB)
 set_parasitics
-if {$::env(GROUP_SPEF) ne ""} {
+if {$::env(GROUP_SPEF) ne "" || ([info exists ::env(GROUP_GLOBAL)] && $::env(GROUP_GLOBAL))} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FUNC_SDC)
@@ -25,6 +26,12 @@ if {$::env(GROUP_SPEF) ne ""} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(GROUP_SPEF)
   }
+} elseif {[info exists ::env(GROUP_GLOBAL)] && $::env(GROUP_GLOBAL)} {
+  set_propagated_clock [all_clocks]
+  set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+  set_global_routing_layer_adjustment M3-M7 $::env(ROUTE_ADJUST_UPPER)
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

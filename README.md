@@ -8,57 +8,60 @@ codeword, scrambles and modulates it, and hands resource elements to the
 precoder and IFFT neighbor. It is a flat ASAP7 block at 983.04 MHz with 11
 SRAM macros in an L-shaped outline.
 
-![routed design, r14](runs/route.png)
+![routed design, r17](runs/route.png)
 
 ## Targets
 
 Each figure names the run that made it (table in `runs/index.rst`). The
-base revision `rsm` is from r16, the whole sign-off of r14's routed
-database, whose stages up to routing ran with the functional constraints
-before the reset ports were bounded again, so it is not yet a sign-off of a
-clean checkout (r17, running, is). The final revision `rsm_final` (NR
-coexistence reservation, built from `eco/final.patch` in the base's
-outline, pins and macro placement) has been globally routed (r15) and, from
-a clean checkout, built to its clock trees (r18).
+base revision `rsm` is from r17, a clean clone of b6d489b routed in detail
+and signed off as a whole with `--record` on 89de011 (the stages that it
+ran are the same in both), with the routed database passed on unchanged
+(ECO off). The final revision `rsm_final` (NR coexistence reservation,
+built from `eco/final.patch` in the base's outline, pins and macro
+placement) has, from a clean checkout, been built to global routing with
+the route stage of cb1a530 (r18).
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +16.7 ps, met at every corner (r16) | global route, repaired: +15.2 ps (r15) |
-| hold, `func` and `shift` | met at every corner | -1.0 ps at FF on one chain hop, SS and TT met (r16), open | global route: +9.6 ps at FF, +12.2 SS (r15) |
-| slew | Liberty's and the SDC's limits | 79 pins over at SS, worst 369 ps (r16; r13: 353, 474 ps), open | not routed |
-| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes, 46.2 ps at SS (r16); after the tree -14.1 to +10.8 ps at SS (r17) | -15.8 to +9.0 ps at SS after the tree (r18) |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | 378.8 ps mean, skew 119.2 routed (r16); three attempts made, open | 417.2 ps after the tree (r18) |
-| register clock-pin slew at TT | at most 60 ps | 92.9 ps, 27 pins over (r16), open | not routed |
-| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.1 mV (r16) | not routed |
-| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r16) | not routed |
-| throughput `symbol_cycles` | at most 18 | 18 (r16 bench) | 18 (`make final_sim`) |
-| latency `first_re_cycles` | at most 12 | 11 (r16 bench) | 11 (`make final_sim`) |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +16.2 ps, met at every corner (r17) | global route, repaired: +15.4 ps (r18) |
+| hold, `func` and `shift` | met at every corner | met: +4.0 ps at FF, +12.1 ps at SS (r17) | global route: +7.1 ps at FF, +17.3 SS (r18) |
+| slew | Liberty's and the SDC's limits | 35 pins over at SS, worst 360 ps; 18 at FF, 4 at TT (r17; r16: 79, 369 ps), open | global route: none over 208 ps (r18) |
+| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -16.5 to +12.9 ps at SS routed (r17) | -15.8 to +9.0 ps at SS after the tree (r18) |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | 388.4 ps mean, skew 95.1 routed (r17); three attempts made, open | 417.2 ps after the tree (r18) |
+| register clock-pin slew at TT | at most 60 ps | 111.5 ps, 37 pins over (r17; r16: 92.9, 27), open | global route: 238 pins over 40 ps at SS, slowest 60.5 ps (r18) |
+| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r17) | not routed |
+| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r17) | not routed |
+| throughput `symbol_cycles` | at most 18 | 18 (r17 bench) | 18 (`make final_sim`) |
+| latency `first_re_cycles` | at most 12 | 11 (r17 bench, recorded) | 11 (`make final_sim`) |
 | die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline (sign-off `frozen`, r15) |
-| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r16) | 66,023, -1.9% (r15) |
-| utilization over the L | 50% (base), near 54% (final) | 51.2% (r16) | 53.6% (r15) |
-| SLVT share | at most 32% | passes (r16 final netlist) | 0% placed |
-| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r16) | 26 of 30, 17 of 20 |
-| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r16) | 99.1%, 98.8% |
-| scan | 16 chains shift | all 16 chains shift on the final netlist (r16) | not routed |
+| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r17) | 66,023, -1.9% (r15) |
+| utilization over the L | 50% (base), near 54% (final) | 51.3% (r17) | 53.6% (r15) |
+| SLVT share | at most 32% | 4.3% on the final netlist (r17) | 0% placed |
+| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17) | 26 of 30, 17 of 20 |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17) | 99.1%, 98.8% |
+| scan | 16 chains shift | all 16 chains shift on the final netlist (r17) | not routed |
 
 The planned size replaces the specification's estimate of about 47,000
 instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-The base revision is not signed off. The whole sign-off of r14's routed
-database (r16) passes 24 checks, among them LVS, DRC, routing, IR drop,
-equivalence, gate-level simulation, setup at every corner and the scan
-shift, and fails on one hold endpoint (-1.0 ps at FF), 79 slew pins, 27
-register clock pins over the TT clock-slew limit, the `tool:` row below,
-and `record` (its figures were not recorded). The ECO that mends the first
-three placed its 28 cells, but its detailed routing stopped twice with
-DRT-1231 on untouched registers of bank 0's read data, and was stopped. The
-hand-off views of the base were built and read back from that database
-(r16). The final revision has been globally routed (r15), and rebuilt from
-a clean checkout to its clock trees (r18), but not routed in detail or
-signed off. Open items and their causes are in `signoff/pending` and in the
-records.
+The base revision is not signed off. The whole sign-off of r17, a clean
+clone routed in detail, passes 24 checks, among them LVS, DRC, routing, IR
+drop, equivalence, gate-level simulation and setup and hold at every
+corner, and all own checks pass (cell count, floorplan, scan shift of all
+16 chains, four-state reset). It stays open on 35 slew pins at SS (18 at
+FF, 4 at TT), 37 register clock pins over the TT clock-slew limit, and the
+`tool:` row below; its `slack` check failed only because the pending list
+still held the hold rows, which this revision removes. The route stage of
+cb1a530 repairs slew with a 35% margin and buffers slow clock leaves at
+global route (r19: no slew miss and 261 slow clock pins down to 104 there),
+and the ECO now routes again far fewer nets around its edits; neither has
+been routed in detail yet, since each detailed route takes over three hours
+here. The hand-off views of the base were built and read back from r17's
+database. The final revision has been globally routed with the same route
+stage (r18) but not routed in detail or signed off. Open items and their
+causes are in `signoff/pending` and in the records.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin

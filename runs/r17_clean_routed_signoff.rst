@@ -79,9 +79,9 @@ The worst slew pin hangs on a net that the single-drive scan register
 four loads at x = 146 um, 56 um west: the same pattern as r14's worst
 (``_1410_``), which global routing read at half its routed slew.
 
-With the hold rows removed from the pending list (this revision), ``signoff
-run --only slack,electrical`` on the same database (see below) gives the
-verdict that the whole run would give for these two checks.
+With the hold rows removed from the pending list (e16df9b), ``signoff run
+--only slack,electrical -j 4`` on the same database passes slack (45 of 45
+items) and leaves electrical open on the same 35, 18 and 4 pins.
 
 Clock arrival
 -------------

@@ -53,7 +53,8 @@ corner, and all own checks pass (cell count, floorplan, scan shift of all
 16 chains, four-state reset). It stays open on 35 slew pins at SS (18 at
 FF, 4 at TT), 37 register clock pins over the TT clock-slew limit, and the
 `tool:` row below; its `slack` check failed only because the pending list
-still held the hold rows, which this revision removes. The route stage of
+still held the hold rows, and passes without them (45 of 45 items, on the
+same database). The route stage of
 cb1a530 repairs slew with a 35% margin and buffers slow clock leaves at
 global route (r19: no slew miss and 261 slow clock pins down to 104 there),
 and the ECO now routes again far fewer nets around its edits; neither has

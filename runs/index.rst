@@ -46,6 +46,7 @@ r18    8d6960a     clock trees         +40.1     0            0        9.9    \-
 r18    cb1a530     global route        +15.4     0            0        7.1    0         \-   \-        final: -182.4 before repair; 111 clock buffers
 r19    cb1a530     global route        +18.1     0            0        10.0   0         \-   \-        clock leaves, slew 35% margin: 0 slew misses
 r19    cb1a530     ECO dry run         \-        \-           \-       \-     \-        \-   \-        r14's edits: 1,713 nets rerouted, now 1,501
+r20    cb1a530     routed ECO          \-        \-           \-       \-     \-        \-   \-        on r17: 61 cells; stopped in its 2nd iteration
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working

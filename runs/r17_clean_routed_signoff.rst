@@ -119,14 +119,20 @@ groups), and the netlist (321,842 cells with fill, 67,279 nets) with the
 three SPEF files into OpenSTA, which reported 1,230 drivers without
 parasitics; those were not looked into.
 
-Not done
---------
+ECO on r17 (r20)
+----------------
 
-The ECO was run only as a dry run on this database (``ECO_DRY_RUN=1``,
-cb1a530): it would place 61 cells (eight clock buffers for 42 register
-clock pins over 55 ps at SS on six nets, 12 slew buffers, 41 hold buffers)
-and route 2,014 nets again. Its own timing of the routed database read
--9.9 ps of hold at FF on five ``scan_in`` endpoints, where the route stage
-and sign-off read the input ports' hold met; this difference between the
-two sessions was not looked into. The ECO's routing was not run: it would
-have needed the router for another hour or more, beside the sign-off.
+The ECO of cb1a530 ran on a copy of r17's routed database. A dry run first
+(``ECO_DRY_RUN=1``) listed 61 new cells (eight clock buffers for 42
+register clock pins over 55 ps at SS on six nets, 12 slew buffers, 41 hold
+buffers) and 2,014 nets to route again. The ECO's own timing of the routed
+database read -9.9 ps of hold at FF on five ``scan_in`` endpoints, where
+the route stage and sign-off read the input ports' hold met; this
+difference between the sessions was not looked into.
+
+The ECO itself then ran at eight threads: its detailed routing's first
+iteration took 34 minutes and left 4,222 violations (r16 on r14: 7,078
+after 39 minutes), and the second iteration had reached 20% after 26
+minutes when the run was stopped for the end of the session. Whether it
+now routes through without DRT-1231, which r16 met in the third iteration,
+is open.

@@ -57,9 +57,10 @@ still held the hold rows, and passes without them (45 of 45 items, on the
 same database). The route stage of
 cb1a530 repairs slew with a 35% margin and buffers slow clock leaves at
 global route (r19: no slew miss and 261 slow clock pins down to 104 there),
-and the ECO now routes again far fewer nets around its edits; neither has
-been routed in detail yet, since each detailed route takes over three hours
-here. The hand-off views of the base were built and read back from r17's
+and the ECO now routes again far fewer nets around its edits. The new
+route stage has not been routed in detail yet, since each detailed route
+takes over three hours here; the ECO on r17's database (r20, 61 cells) was
+stopped in its router's second iteration at the end of the session. The hand-off views of the base were built and read back from r17's
 database. The final revision has been globally routed with the same route
 stage (r18) but not routed in detail or signed off. Open items and their
 causes are in `signoff/pending` and in the records.

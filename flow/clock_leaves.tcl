@@ -69,8 +69,9 @@ proc pin_near_centre {pins} {
   return $place
 }
 
-# Split pins into groups whose cells lie within span microns each way, halving the longer side each time
-proc split_pins {pins span} {
+# Split pins into groups whose cells lie within span microns each way and, when most is above zero, of at most most
+# pins, halving the longer side each time
+proc split_pins {pins span {most 0}} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -80,7 +81,7 @@ proc split_pins {pins span} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {($width <= $span && $height <= $span) || [llength $pins] < 4} {
+  if {($width <= $span && $height <= $span && ($most == 0 || [llength $pins] <= $most)) || [llength $pins] < 4} {
     return [list $pins]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -90,8 +91,8 @@ proc split_pins {pins span} {
   }
   set sorted [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [split_pins [lrange $sorted $half end] $span]]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
+    [split_pins [lrange $sorted $half end] $span $most]]
 }
 
 # Hang the registers of each slow clock net on new clock buffers, one a group of registers within span microns, each

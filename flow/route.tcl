@@ -69,6 +69,72 @@ set clock_buffers [buffer_slow_clocks $slow_clocks $::env(ECO_CLOCK_BUFFER) 20 r
 puts $report [format "Clock leaves: %d register clock pins on %d nets over %s ps at SS, %d clock buffers added" \
   $slow_pins [dict size $slow_clocks] $::env(ROUTE_CLOCK_SLEW) [llength $clock_buffers]]
 
+# Single-drive scan registers on long nets
+# The resizer may not touch the scan registers (they are dont_use, so that repair picks no flop), so the slew repair
+# below can only buffer after them. In r17 the worst routed slews (360 ps at SS against 320) hung on nets that an
+# SDFHx1 elbow register drives about 56 um, whose routed slew ran 1.7 to 2.1 times the global-route figure. Each scan
+# register whose output reaches a load pin slower than ROUTE_FLOP_SLEW at SS on global-route parasitics gets the next
+# stronger SDFH of its threshold voltage, up to x4, until it does not.
+proc upsize_slow_flops {limit} {
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} continue
+    set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {![llength $loads]} continue
+    set start $drive
+    while {$drive < 4} {
+      set worst 0.0
+      foreach pin $loads {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $limit} break
+      incr drive
+      replace_cell [$inst getName] SDFHx${drive}_ASAP7_75t_$vt
+    }
+    if {$drive != $start} {
+      incr upsized
+    }
+  }
+  return $upsized
+}
+set flop_count [upsize_slow_flops $::env(ROUTE_FLOP_SLEW)]
+puts $report [format "Scan registers with a load pin over %s ps at SS: %d made stronger" $::env(ROUTE_FLOP_SLEW) $flop_count]
+
+# Scan enable nets
+# In r17 sign-off read up to 336 ps at FF on the scan-enable pins of net6907, 79 register SE pins in a 25 um region
+# that a BUFx24 drives with a slew of 14 ps: the routed net runs through the pins in long thin chains, 1.2 kOhm before
+# its far end, and the delay calculator read 299 ps there with arnoldi and 51 ps with a lumped load. Global routing
+# reads such nets as trees and does not see it. Every net with more than ROUTE_SCAN_ENABLE_PINS scan-enable pins gets
+# one buffer for each group of at most that many pins within 15 um.
+proc split_scan_enables {most span cell prefix} {
+  set buffers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "SE"} continue
+      if {![regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} continue
+      lappend pins [get_pins [$iterm getName]]
+    }
+    if {[llength $pins] <= $most} continue
+    foreach group [split_pins $pins $span $most] {
+      set count [llength $buffers]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $group \
+        -location [pin_near_centre $group] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count]]
+      if {$buffer eq "NULL"} {
+        error "no buffer was inserted for [llength $group] scan-enable pins of [$net getName]"
+      }
+      lappend buffers [$buffer getName]
+    }
+  }
+  return $buffers
+}
+set enable_buffers [split_scan_enables $::env(ROUTE_SCAN_ENABLE_PINS) 15 BUFx4_ASAP7_75t_R route_scan_enable]
+puts $report [format "Scan enable nets with more than %s scan-enable pins split: %d buffers added" \
+  $::env(ROUTE_SCAN_ENABLE_PINS) [llength $enable_buffers]]
+
 # Slew and capacitance with a margin below the limits
 # Routed slews in r14 ran up to 1.45 times the global-route figure at the 99th percentile and 2.1 times on a few
 # long nets through the codeword store; at SS, 44 of the 108 routed misses read over 256 ps at global route and 66

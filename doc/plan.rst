@@ -453,6 +453,25 @@ the rest sit on those long nets and on a scan enable of 88 pins packed
 into 12 by 8 um, and are left to the ECO. The 35% margin buffers about 350
 nets.
 
+Two kinds of net held most of r17's routed slew misses, and the route
+stage treats both before the slew repair (994d0b1). Scan registers may not
+be sized by the resizer (they are ``dont_use``, so that repair picks no
+flop), and the nets that single-drive ``SDFHx1`` elbow registers drive
+about 56 um west routed at 1.7 to 2.1 times their global-route slew: every
+scan register whose output reaches a load pin slower than 150 ps at SS on
+global-route parasitics gets the next stronger ``SDFH`` of its threshold
+voltage, up to x4, until none does (320 ps / 2.1 = 152 ps). Scan-enable
+nets of up to 80 register pins in a 25 um region routed as long thin
+chains through their pins: on ``net6907`` the BUFx24 driver's edge was
+14 ps and the far pins read 336 ps at FF, while global routing reads such
+a net as a tree. Every net with more than 24 scan-enable pins is split into
+groups of at most 24 pins within 15 um, each behind a BUFx4. A comparison
+of r17's global-route wire capacitance with its extraction, net by net,
+read the estimate high on average (routed over estimated 0.73 on nets
+under 10 um, 0.93 to 1.01 on longer ones, 1.8 at the 99th percentile on
+nets over 50 um), so the estimate is not scaled: the misses come from
+where the wire runs and from weak drivers, not from its total.
+
 Register clock pins slower than 40 ps at SS on global-route parasitics get
 clock buffers (``flow/clock_leaves.tcl``): the registers of each such leaf
 net are split into groups within 20 um, and each group hangs on a buffer

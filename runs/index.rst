@@ -47,6 +47,11 @@ r18    cb1a530     global route        +15.4     0            0        7.1    0 
 r19    cb1a530     global route        +18.1     0            0        10.0   0         \-   \-        clock leaves, slew 35% margin: 0 slew misses
 r19    cb1a530     ECO dry run         \-        \-           \-       \-     \-        \-   \-        r14's edits: 1,713 nets rerouted, now 1,501
 r20    cb1a530     routed ECO          \-        \-           \-       \-     \-        \-   \-        on r17: 61 cells; stopped in its 2nd iteration
+r21    994d0b1     global route        +18.1     0            0        8.2    0         \-   \-        210 flops stronger, 763 scan-enable buffers
+r21    994d0b1     detailed route      +20.0     0            0        4.3    \-        0    10,574    slew 0 over (300.7), clock slew 0 (52.4)
+r21    994d0b1     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    25 pass; design tool: row open; recorded
+r21    994d0b1     routed ECO          \-        \-           \-       \-     \-        \-   \-        4 cells; DRT-1231 twice, stopped for time
+r22    994d0b1     global route        +8.8      0            0        8.9    0         \-   \-        final revision, same route stage
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -63,7 +68,10 @@ r16_routed_signoff_and_eco.rst (whole sign-off of r14's routed database, the
 ECO's DRT-1231 stops), r19_route_stage_repair.rst (slew and clock leaves at
 global route, base and final revision by group, the ECO's dry run),
 r17_clean_routed_signoff.rst (a clean clone routed and signed off as a
-whole, with its own checks and views). r18 (final revision) is a clean
+whole, with its own checks and views),
+r21_routed_slew_closure.rst (the routed base with stronger scan registers
+and split scan enables: slew and clock slew closed; the final revision at
+global route, r22). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

@@ -8,62 +8,61 @@ codeword, scrambles and modulates it, and hands resource elements to the
 precoder and IFFT neighbor. It is a flat ASAP7 block at 983.04 MHz with 11
 SRAM macros in an L-shaped outline.
 
-![routed design, r17](runs/route.png)
+![routed design, r21](runs/route.png)
 
 ## Targets
 
 Each figure names the run that made it (table in `runs/index.rst`). The
-base revision `rsm` is from r17, a clean clone of b6d489b routed in detail
-and signed off as a whole with `--record` on 89de011 (the stages that it
-ran are the same in both), with the routed database passed on unchanged
-(ECO off). The final revision `rsm_final` (NR coexistence reservation,
+base revision `rsm` is from r21: r17's tree-stage database (a clean clone
+of b6d489b, whose stages up to the trees are unchanged since) routed in
+detail with the route stage of 994d0b1 and signed off as a whole with
+`--record` on 994d0b1, with the routed database passed on unchanged (ECO
+off). The final revision `rsm_final` (NR coexistence reservation,
 built from `eco/final.patch` in the base's outline, pins and macro
 placement) has, from a clean checkout, been built to global routing with
 the route stage of cb1a530 (r18).
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +16.2 ps, met at every corner (r17) | global route, repaired: +15.4 ps (r18) |
-| hold, `func` and `shift` | met at every corner | met: +4.0 ps at FF, +12.1 ps at SS (r17) | global route: +7.1 ps at FF, +17.3 SS (r18) |
-| slew | Liberty's and the SDC's limits | 35 pins over at SS, worst 360 ps; 18 at FF, 4 at TT (r17; r16: 79, 369 ps), open | global route: none over 208 ps (r18) |
-| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -16.5 to +12.9 ps at SS routed (r17) | -15.8 to +9.0 ps at SS after the tree (r18) |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | 388.4 ps mean, skew 95.1 routed (r17); three attempts made, open | 417.2 ps after the tree (r18) |
-| register clock-pin slew at TT | at most 60 ps | 111.5 ps, 37 pins over (r17; r16: 92.9, 27), open | global route: 238 pins over 40 ps at SS, slowest 60.5 ps (r18) |
-| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r17) | not routed |
-| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r17) | not routed |
-| throughput `symbol_cycles` | at most 18 | 18 (r17 bench) | 18 (`make final_sim`) |
-| latency `first_re_cycles` | at most 12 | 11 (r17 bench, recorded) | 11 (`make final_sim`) |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r21) | global route, repaired: +8.8 ps (r22, route stage of 994d0b1) |
+| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r21) | global route: +8.9 ps at FF, +17.5 SS (r22) |
+| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r21; r17: 35 pins over, 360 ps) | global route: none over 208 ps (r22) |
+| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -18.6 to +30.1 ps at SS routed (r21) | -15.8 to +9.0 ps at SS after the tree (r18) |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | 392.1 ps mean, skew 111.3 routed (r21; r17: 388.4); three attempts made, open | 417.2 ps after the tree (r18) |
+| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r21; r17: 111.5 ps, 37 over) | global route: 193 pins over 40 ps at SS, slowest 57.2 ps (r22) |
+| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r21) | not routed |
+| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r21) | not routed |
+| throughput `symbol_cycles` | at most 18 | 18 (r21 bench) | 18 (`make final_sim`) |
+| latency `first_re_cycles` | at most 12 | 11 (r21 bench, recorded) | 11 (`make final_sim`) |
 | die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline (sign-off `frozen`, r15) |
-| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r17) | 66,023, -1.9% (r15) |
-| utilization over the L | 50% (base), near 54% (final) | 51.3% (r17) | 53.6% (r15) |
-| SLVT share | at most 32% | 4.3% on the final netlist (r17) | 0% placed |
+| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r21) | 66,023, -1.9% (r15) |
+| utilization over the L | 50% (base), near 54% (final) | 51.3% (r21) | 53.6% (r15) |
+| SLVT share | at most 32% | under 32% on the final netlist (r21; r17: 4.3%) | 0% placed |
 | mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17) | 26 of 30, 17 of 20 |
 | coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17) | 99.1%, 98.8% |
-| scan | 16 chains shift | all 16 chains shift on the final netlist (r17) | not routed |
+| scan | 16 chains shift | all 16 chains shift on the final netlist (r21) | not routed |
 
 The planned size replaces the specification's estimate of about 47,000
 instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-The base revision is not signed off. The whole sign-off of r17, a clean
-clone routed in detail, passes 24 checks, among them LVS, DRC, routing, IR
-drop, equivalence, gate-level simulation and setup and hold at every
-corner, and all own checks pass (cell count, floorplan, scan shift of all
-16 chains, four-state reset). It stays open on 35 slew pins at SS (18 at
-FF, 4 at TT), 37 register clock pins over the TT clock-slew limit, and the
-`tool:` row below; its `slack` check failed only because the pending list
-still held the hold rows, and passes without them (45 of 45 items, on the
-same database). The route stage of
-cb1a530 repairs slew with a 35% margin and buffers slow clock leaves at
-global route (r19: no slew miss and 261 slow clock pins down to 104 there),
-and the ECO now routes again far fewer nets around its edits. The new
-route stage has not been routed in detail yet, since each detailed route
-takes over three hours here; the ECO on r17's database (r20, 61 cells) was
-stopped in its router's second iteration at the end of the session. The hand-off views of the base were built and read back from r17's
-database. The final revision has been globally routed with the same route
-stage (r18) but not routed in detail or signed off. Open items and their
-causes are in `signoff/pending` and in the records.
+The base revision is not signed off. The whole sign-off of r21 passes 25
+checks, among them slack (setup and hold at every corner), electrical
+(no slew miss at any corner), clocks (no register clock pin over 60 ps at
+TT), LVS, DRC, routing, IR drop, equivalence and gate-level simulation, and
+all own checks pass (cell count, floorplan, scan shift of all 16 chains,
+clock report, views). The verdict is SIGNOFF OPEN on the one `tool:` row
+below. Two causes closed r17's slew misses: the resizer may not size scan
+registers, so single-drive elbow registers drove 56 um nets (the route
+stage now gives them a stronger drive), and scan-enable nets of up to 80
+pins routed as thin chains (now split to 24 pins each); see
+`runs/r21_routed_slew_closure.rst`. Still open: the ECO stage, which is on
+by default, made four edits on r21 and stopped twice with DRT-1231 on
+untouched registers, so `make signoff` from a clean checkout does not yet
+get past it; and `clk_core` insertion against the plan's budget. The final
+revision has been globally routed with the same route stage (r22) but not
+routed in detail or signed off, and release 1.0 is not made.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin
@@ -101,7 +100,7 @@ the check that stands in: every start of every run is held to 12 cycles.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of each; it takes about thirteen hours, most of it in detailed routing |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of each; by the stage times of r17 and r21 it takes about nine hours, most of it in detailed routing at 12 threads |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

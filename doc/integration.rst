@@ -49,18 +49,23 @@ the top balances its tree to each clock pin with the insertion below taken
 as that pin's latency.
 
 Insertion delay from the clock pin to the registers, on the routed base
-revision (r17, a clean clone, extracted parasitics), in ps:
+revision (r21, extracted parasitics; ``make clock_report``), in ps:
 
 =============  ======  =========  =====  =================================
 Clock          Corner  Insertion  Skew   Port registers against the mean
 =============  ======  =========  =====  =================================
-``clk_core``   SS      388.4      95.1   -16.5 to +12.9
-``clk_core``   TT      296.0      68.5   -14.0 to +13.7
-``clk_core``   FF      246.0      54.7   -12.9 to +14.9
-``clk_coder``  SS      171.9      10.3   0.0 to +4.3
-``clk_coder``  TT      129.1      10.7   0.0 to +5.8
-``clk_coder``  FF      105.7      11.5   0.0 to +6.5
+``clk_core``   SS      392.1      111.3  -18.6 to +30.1
+``clk_core``   TT      298.9      82.2   -15.4 to +27.9
+``clk_core``   FF      248.2      67.0   -14.2 to +26.2
+``clk_coder``  SS      171.5      11.3   0.0 to +5.2
+``clk_coder``  TT      128.9      11.7   0.0 to +6.7
+``clk_coder``  FF      105.7      12.5   0.0 to +7.4
 =============  ======  =========  =====  =================================
+
+r17, routed without the route stage's clock-leaf buffers, read 388.4 ps at
+SS with a skew of 95.1 ps and port registers within -16.5 to +12.9 ps; the
+route stage of r21 adds clock-leaf buffers at global route; how much of
+the wider spread they cause was not measured.
 
 The final revision's tree, from its clock-tree stage (r18), has a
 ``clk_core`` insertion of 417.2 ps at SS and 260.8 ps at FF on placement
@@ -94,7 +99,7 @@ via stack at every crossing. The static IR drop limit of 3% per rail is
 shared between the levels, because the drops add: the block is designed for
 1.5% from those feed points, which leaves 1.5% for the SoC's own mesh down
 to M8. The sign-off's static analysis of the routed base, fed at those
-crossings, reads 8.05 mV on VSS, 1.15% of 0.7 V, and 6.79 mV on VDD (r17),
+crossings, reads 8.05 mV on VSS, 1.15% of 0.7 V, and 6.79 mV on VDD (r21, as r17),
 at 69.9 mW.
 
 Revisions
@@ -134,8 +139,11 @@ read back once: the LEF abstract and the TT model into OpenROAD beside a
 small top that instantiates the block (270.0 x 135.0 um, 335 pins, 483
 timing groups), and the netlist with the three SPEF files into OpenSTA
 (321,842 cells with fill, 67,279 nets; OpenSTA reported 1,230 drivers
-without parasitics, not looked into). The final revision's views are not
-yet built.
+without parasitics, not looked into). The views of r21 were built and
+read back the same way by ``make views`` (LEF abstract 270.0 x 135.0 um
+with 335 pins, TT model with 341 pins and 483 timing groups); their
+netlist and SPEF counts were not copied out. The final revision's views
+are not yet built.
 
 The Liberty views are written in one session per corner, because with
 several corners loaded the fast view takes the slow clock-to-output and

@@ -410,7 +410,8 @@ global route                15 ps       10 ps       10 ps       change from glob
                                                                 extracted parasitics (r13: setup
                                                                 +9 ps, hold -1 ps; r16: a chain
                                                                 hop lost 6 ps at FF)
-routed ECO                  5 ps        5 ps        5 ps        last few endpoints
+routed ECO                  2 ps        2 ps        2 ps        rounding; the ECO reads sign-off's
+                                                                figures (r21)
 ==========================  ==========  ==========  ==========  ==================================
 
 Functional hold is repaired first with the test controls held low, then
@@ -483,47 +484,37 @@ over 40 ps (routed: 205 on 35 nets; ``scripts/slew_compare.py``, r19). The leave
 registers: 38 ps at global route, 95.7 ps routed) are left to the ECO.
 
 The ECO stage times SS setup and FF and SS hold on the route stage's
-extraction, and mends what misses by 5 ps with edits that the routing
+extraction, and mends what misses by 2 ps with edits that the routing
 survives: faster threshold flavours of the same footprint on failing setup
 paths, a buffer at the load nearest the centre of the loads of each net
-with too slow an edge, and a buffer ahead of each failing hold endpoint. A clock net whose
-register clock pins are slower than 55 ps at SS gets clock buffers as at
-global route, one for each group of its registers within 20 um: in r14 the slowest register clock pins hung on
-leaf nets that the detailed router had taken round congestion in the
-codeword store (17 fF of wire for six pins within 20 um), and sign-off
-holds them to 60 ps at TT, where those wire-bound pins read within 3 ps of
-SS. Macro clock pins are left alone, since the delay of each one's own
-buffer sets the SRAM clock offset.
+with too slow an edge, and a buffer ahead of each failing hold endpoint.
+The margin is small because the stage reads the same figures as sign-off:
+on r21 both gave setup +20.0 ps at SS and hold +4.3 ps at FF and +17.6 ps
+at SS. A clock net whose register clock pins are slower than 60 ps at SS
+gets clock buffers as at global route, one for each group of its
+registers within 20 um. Sign-off holds these pins to 60 ps at TT, and no
+pin's edge is slower at TT than at SS (r14: 92.9 ps at TT where SS read
+95.7), so a pin within 60 ps at SS passes. Macro clock pins are left
+alone, since the delay of each one's own buffer sets the SRAM clock
+offset.
 
 Unchanged cells stay locked and only new cells move, each with a free site
-on both sides, because the detailed router picks pin access for a row of
-abutting cells together and in r14 an untouched register beside new cells
-lost its access (DRT-1231). The global router follows the edits
-incrementally, so only the changed nets get new guides. Every net of a
-new or swapped cell is routed again, clock nets included, since a clock
-buffer takes registers off its input net; of the nets of cells within
-1.5 um of a new cell, those with at most eight pins are routed again, and
-larger ones keep their wires for the router to mend where a new cell lands
-on them. Where the router still stops on a pin without access, the nets of
-its cell are routed afresh and the route is run again, up to four times.
-Fill and the GDS start from the ECO's database.
-
-The router raises DRT-1231 when none of a pin's access points lies inside
-the box of the worker that has ripped its net up. In r16 both attempts
-stopped in the third iteration on the D pins of untouched read-data
-registers of bank 0, and each attempt was a whole pass of the router over
-the die (39 minutes for its first iteration at eight threads, 7,078
-violations). A dry run of the ECO on r14's database (``ECO_DRY_RUN=1``,
-r19), which makes the edits and lists the new cells and the nets to be
-routed again without routing them, found that the two failing registers
-sit 4 um from the nearest new cell, a hold buffer, and that of their nets
-only their scan enable (88 pins) had lost its wire, as the net of a
-neighbouring cell. With every neighbour's net routed again, 1,713 nets lost
-their wires for 28 new cells, while the clock nets whose registers had
-moved to new clock buffers kept their old wires. No route has been run
-since the change, so the cause is not proven. With the eight-pin bound and
-the changed clock nets, the same edits route 1,501 nets again, 12 of them
-clock nets (dry run, r19).
+on both sides. The global router follows the edits incrementally, so only
+the changed nets get new guides. Every wire is then destroyed and the
+detailed router routes the whole design again from the guides, which takes
+about as long as the route stage's own detailed route (110 minutes at 12
+threads). An incremental route, in which only the changed nets and their
+neighbours lose their wires, stopped with DRT-1231 on pins of untouched
+registers in every attempt (r13, r14, r16, r21). The router's checker,
+run on r21's routed database read back from disk
+(``drt::check_drc``), found 783 markers (524 end-of-line keep-out, 114
+spacing, 58 corner spacing, 52 end-of-line and 35 minimum width) where
+the route stage had ended with none and sign-off's DRC passes, so the
+router does not get back its own view of a routed database. In r21's first
+attempt, the router's first iteration over such a database took
+31 minutes at 12 threads, and its second still left 550 M1 and 805 M2
+spacing markers. Fill and the GDS start from the ECO's database, which is the
+routed database unchanged when nothing misses.
 
 RTL freeze
 ----------

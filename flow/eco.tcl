@@ -3,9 +3,9 @@
 # that the routing survives: setup by moving the cells of failing paths to a faster threshold flavour of the same
 # footprint (RVT to LVT to SLVT), which needs no new wires, slew by a buffer ahead of the slow loads, and hold by a
 # buffer ahead of each failing endpoint, and register clock pins whose edge is too slow by a clock buffer beside them.
-# Only the new buffers move, and only the nets whose pins changed, with those of the cells around them, are routed
-# again. The resizer's own repair is not used here: on a routed database read
-# from disk it crashed in the global router's net callback or stopped with RSZ-0074 in r13.
+# Only the new buffers move, and every net is routed again from its guides. The resizer's own repair is not used
+# here: on a routed database read from disk it crashed in the global router's net callback or stopped with RSZ-0074
+# in r13.
 # The database is written as eco.odb whether or not anything was mended, so that fill always starts from one stage.
 source flow/setup.tcl
 source flow/clock_leaves.tcl
@@ -40,7 +40,7 @@ set electrical_misses [regexp -all -line {VIOLATED} $electrical]
 
 # Register clock pins slower than ECO_CLOCK_SLEW at SS, by clock net
 # Sign-off holds register clock pins to 60 ps at TT. Only SS and FF are loaded here; on r14's routed database the
-# slowest pins were wire-bound and read 95.7 ps at SS against sign-off's 92.9 at TT, so SS with a margin stands in.
+# slowest pins were wire-bound and read 95.7 ps at SS against sign-off's 92.9 at TT, so SS stands in as a bound.
 set slow_clocks [slow_clock_nets $::env(ECO_CLOCK_SLEW)]
 set slow_clock_pins 0
 dict for {name entry} $slow_clocks {
@@ -184,71 +184,7 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
     $clock_buffers $swapped [llength $slew_buffers] [llength $hold_buffers]]
   puts $report ""
 
-  # Route again the nets whose pins changed or moved, and those of the cells around each new or swapped cell
-  # In r13 the router stopped with DRT-1231 on a scan enable pin beside a new buffer, on a net that the ECO had not
-  # touched: the old wire left the pin no access point next to the new cell. The neighbours' nets are routed afresh.
-  set reach [expr {round(1.5 * [$block getDefUnits])}]
-  set bin [expr {10 * $reach}]
-  set bins [dict create]
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] getType] ne "CORE"} continue
-    lassign [$other getLocation] x y
-    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $other
-  }
-  set neighbours {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    lassign [$inst getLocation] x y
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
-        if {![dict exists $bins $key]} continue
-        foreach other [dict get $bins $key] {
-          set that [$other getBBox]
-          if {[$that xMax] + $reach < [$box xMin] || [$that xMin] - $reach > [$box xMax] || \
-              [$that yMax] + $reach < [$box yMin] || [$that yMin] - $reach > [$box yMax]} continue
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-  # Every net of a new or swapped cell is routed again, clock nets too, since a clock buffer takes registers off its
-  # input net. Of the neighbours' nets only small ones are: in r14 the neighbours brought in scan enables of up to 88
-  # pins, so that 1,713 nets spread over the codeword store were routed again for 28 new cells, the router's first
-  # pass took 39 minutes, and it stopped twice with DRT-1231 on registers 4 um from the nearest new cell that shared
-  # such a scan enable. A large net keeps its wire, and the router mends it where a new cell lands on it.
-  set touched {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach inst [dict values $neighbours] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && \
-          [llength [$net getITerms]] <= $::env(ECO_NEIGHBOUR_PINS)} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  proc destroy_wires {nets} {
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  destroy_wires [dict values $touched]
-  puts $report [format "ECO: %d nets of %d changed and %d neighbouring cells routed again" [dict size $touched] \
-    [llength $changed] [dict size $neighbours]]
-  puts $report ""
-
-  # A dry run stops here, with the new cells and the nets to be routed again listed, and writes no database
+  # A dry run stops here, with the new cells listed, and writes no database
   if {$::env(ECO_DRY_RUN)} {
     set units [$block getDefUnits]
     set listing [open $reports/eco_dry_run.txt w]
@@ -258,44 +194,32 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
       puts $listing [format "cell %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
         [expr {$x / double($units)}] [expr {$y / double($units)}]]
     }
-    dict for {name net} $touched {
-      puts $listing "net $name [llength [$net getITerms]]"
-    }
     close $listing
     close $report
     puts [read [open $reports/eco.rpt]]
-    puts "ECO dry run: [llength $changed] cells, [dict size $touched] nets to route again, listed in $reports/eco_dry_run.txt"
+    puts "ECO dry run: [llength $changed] cells, listed in $reports/eco_dry_run.txt"
     exit 0
   }
 
-  # Route, and where a pin is still left without access, route its cell's nets afresh as well
-  # The incremental global route gives guides to the changed nets; the nets whose wires were destroyed keep their
-  # guides, and nets that keep their wires keep them in detailed routing.
+  # Route every net again from its guides
+  # The router does not get back its own view of a routed database read from disk: on r21's, its checker found 783
+  # markers where the route had ended with none, and every incremental route after an ECO (r13, r14, r16, r21)
+  # stopped with DRT-1231 on pins of nets that the ECO had not touched. So every wire is destroyed, the nets keep the
+  # route stage's guides, and only the nets that the edits changed get new ones.
+  set rerouted 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts $report [format "ECO: %d nets routed again from their guides" $rerouted]
+  puts $report ""
+  flush $report
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-  foreach attempt {1 2 3 4} {
-    utl::teeStringBegin
-    set stopped [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$stopped} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$route_log"]
-    puts $report "ECO detailed route, attempt $attempt: stopped ($message)"
-    if {![llength $pins] || $attempt == 4} {
-      lappend failures "detailed routing after the ECO stopped: $message"
-      break
-    }
-    set again {}
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set again [$net getName] $net
-        }
-      }
-    }
-    puts $report "  routing [dict size $again] nets of [expr {[llength $pins] / 2}] pins afresh"
-    destroy_wires [dict values $again]
+  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+    lappend failures "detailed routing after the ECO stopped: $message"
   }
   set markers [drc_markers $reports/eco_drc.rpt]
   puts $report "DRC markers after the ECO: $markers"

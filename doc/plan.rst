@@ -490,11 +490,12 @@ paths, a buffer at the load nearest the centre of the loads of each net
 with too slow an edge, and a buffer ahead of each failing hold endpoint.
 The margin is small because the stage reads the same figures as sign-off:
 on r21 both gave setup +20.0 ps at SS and hold +4.3 ps at FF and +17.6 ps
-at SS. A clock net whose register clock pins are slower than 60 ps at SS
-gets clock buffers as at global route, one for each group of its
-registers within 20 um. Sign-off holds these pins to 60 ps at TT, and no
-pin's edge is slower at TT than at SS (r14: 92.9 ps at TT where SS read
-95.7), so a pin within 60 ps at SS passes. Macro clock pins are left
+at SS. A clock net whose register clock pins are slower than 58 ps at TT gets
+clock buffers as at global route, one for each group of its registers
+within 20 um. Sign-off holds these pins to 60 ps at TT, and they read much
+faster there than at SS (r21: 52.4 ps at TT, 64.3 ps at SS), so the stage
+measures them in a session of TT views of its own
+(``flow/eco_clock_pins.tcl``) on the same extraction. Macro clock pins are left
 alone, since the delay of each one's own buffer sets the SRAM clock
 offset.
 

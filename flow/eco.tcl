@@ -31,24 +31,35 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
 set report [open $reports/eco.rpt w]
-set worst_setup [report_groups $report "Before the ECO, SS setup and FF hold, extracted parasitics"]
+report_groups $report "Before the ECO, SS setup and FF hold, extracted parasitics"
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [utl::teeStringEnd]
 set electrical_misses [regexp -all -line {VIOLATED} $electrical]
 
-# Register clock pins slower than ECO_CLOCK_SLEW at SS, by clock net
-# Sign-off holds register clock pins to 60 ps at TT. Only SS and FF are loaded here; on r14's routed database the
-# slowest pins were wire-bound and read 95.7 ps at SS against sign-off's 92.9 at TT, so SS stands in as a bound.
-set slow_clocks [slow_clock_nets $::env(ECO_CLOCK_SLEW)]
+# Clock nets with register clock pins slower than ECO_CLOCK_SLEW at TT, as flow/eco_clock_pins.tcl listed them
+set slow_clocks {}
+set registers [slow_clock_nets 0]
+set handle [open $reports/eco_clock_pins.txt]
+while {[gets $handle line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set split [string last " " $line]
+  set name [string range $line 0 [expr {$split - 1}]]
+  if {![dict exists $registers $name]} {
+    error "clock net $name of eco_clock_pins.txt has no register clock pin here"
+  }
+  dict set slow_clocks $name [list [string range $line [expr {$split + 1}] end] [lindex [dict get $registers $name] 1]]
+}
+close $handle
 set slow_clock_pins 0
 dict for {name entry} $slow_clocks {
   incr slow_clock_pins [lindex $entry 0]
 }
-puts $report [format "Worst setup %.1f ps (0 when every group meets), worst hold %.1f ps, %d slew, capacitance or fanout misses" \
+puts $report [format "Worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout misses" \
   $worst_setup $worst_hold $electrical_misses]
-puts $report [format "%d register clock pins on %d clock nets slower than %s ps at SS" $slow_clock_pins \
+puts $report [format "%d register clock pins on %d clock nets slower than %s ps at TT" $slow_clock_pins \
   [dict size $slow_clocks] $::env(ECO_CLOCK_SLEW)]
 puts $report ""
 flush $report
@@ -201,35 +212,42 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
     exit 0
   }
 
-  # Route every net again from its guides
-  # The router does not get back its own view of a routed database read from disk: on r21's, its checker found 783
-  # markers where the route had ended with none, and every incremental route after an ECO (r13, r14, r16, r21)
-  # stopped with DRT-1231 on pins of nets that the ECO had not touched. So every wire is destroyed, the nets keep the
-  # route stage's guides, and only the nets that the edits changed get new ones.
-  set rerouted 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  # Cells swapped to a faster flavour keep their wires, so without a new cell nothing is routed again
+  if {![llength $changed]} {
+    write_db $build/eco.odb
+    extract_two_corners eco
+    report_groups $report "After the ECO, SS setup and FF hold, extracted parasitics"
+  } else {
+    # Route every net again from its guides
+    # The router does not get back its own view of a routed database read from disk: on r21's, its checker found 783
+    # markers where the route had ended with none, and every incremental route after an ECO (r13, r14, r16, r21)
+    # stopped with DRT-1231 on pins of nets that the ECO had not touched. So every wire is destroyed, the nets keep the
+    # route stage's guides, and only the nets that the edits changed get new ones.
+    set rerouted 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
     }
-  }
-  puts $report [format "ECO: %d nets routed again from their guides" $rerouted]
-  puts $report ""
-  flush $report
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
-    lappend failures "detailed routing after the ECO stopped: $message"
-  }
-  set markers [drc_markers $reports/eco_drc.rpt]
-  puts $report "DRC markers after the ECO: $markers"
-  puts $report ""
-  lappend failures {*}[routing_failures $markers]
+    puts $report [format "ECO: %d nets routed again from their guides" $rerouted]
+    puts $report ""
+    flush $report
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+    if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+      lappend failures "detailed routing after the ECO stopped: $message"
+    }
+    set markers [drc_markers $reports/eco_drc.rpt]
+    puts $report "DRC markers after the ECO: $markers"
+    puts $report ""
+    lappend failures {*}[routing_failures $markers]
 
-  # Save, then time again on new parasitics
-  write_db $build/[expr {[llength $failures] ? "eco_failed" : "eco"}].odb
-  extract_two_corners eco
-  report_groups $report "After the ECO, SS setup and FF hold, extracted parasitics"
+    # Save, then time again on new parasitics
+    write_db $build/[expr {[llength $failures] ? "eco_failed" : "eco"}].odb
+    extract_two_corners eco
+    report_groups $report "After the ECO, SS setup and FF hold, extracted parasitics"
+  }
 } else {
   puts $report [expr {$::env(ECO) ? "Nothing to repair" : "ECO edits off (ECO=0); the routed database is passed on"}]
   puts $report ""

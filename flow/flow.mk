@@ -160,8 +160,8 @@ ECO ?= 1
 ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN ?= 2
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
-# Register clock pins slower than this at SS get a clock buffer beside them (sign-off: 60 ps at TT, never slower than SS)
-ECO_CLOCK_SLEW ?= 60
+# Register clock pins slower than this at TT get a clock buffer beside them (sign-off: 60 ps at TT)
+ECO_CLOCK_SLEW ?= 58
 ECO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
 # With ECO_DRY_RUN=1 the ECO stage lists its edits and writes no database
 ECO_DRY_RUN ?= 0
@@ -204,12 +204,13 @@ $(BUILD)/route.odb: $(STAMPS)/route
 	$(OPENROAD_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
 
 $(STAMPS)/eco: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/setup.tcl flow/clock_leaves.tcl flow/eco.tcl -- \
+	@$(STAMP) $@ $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/setup.tcl flow/clock_leaves.tcl flow/eco_clock_pins.tcl flow/eco.tcl -- \
 	  ROUTE_THREADS=$(ROUTE_THREADS) ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ROUTE_ADJUST_M2=$(ROUTE_ADJUST_M2) ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
+	$(OPENROAD) -log $(BUILD)/logs/eco_clock_pins.log flow/eco_clock_pins.tcl
 	$(OPENROAD_ROUTE) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 $(STAMPS)/finish: $(BUILD)/eco.odb FORCE

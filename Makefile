@@ -31,23 +31,25 @@ signoff:
 	$(MAKE) --no-print-directory finish BUILD=build/rsm CONTINUE_ON_SPREAD=1
 	$(MAKE) --no-print-directory final_layout
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	for level in rsm:63300 rsm_final:67300; do \
-	  name=$${level%%:*}; planned=$${level#*:}; build=build/$$name; \
-	  echo "== $$name"; \
+	@level() { \
+	  name=$$1; planned=$$2; build=build/$$name; status=0; \
 	  signoff run signoff/$$name.toml -j 8 --record --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_OUT)/$$name.log 2>&1 || status=1; \
-	  tail -40 $(SIGNOFF_OUT)/$$name.log; \
-	  echo "own check: cell count against the plan, then Vt share on the final netlist"; \
 	  python3 scripts/check_cells.py $$build/synth.v --planned $$planned || status=1; \
 	  python3 scripts/check_cells.py $$build/final.v --no-size || status=1; \
-	  echo "own check: floorplan"; \
 	  python3 scripts/check_floorplan.py $$build/placed.def $$build/reports/floorplan.json || status=1; \
-	  echo "own check: scan shift through every chain"; \
 	  python3 scripts/scan_shift.py --map $$build/reports/scan_chains.txt --netlist $$build/final.v --work $$build/scan_shift || status=1; \
-	  echo "clock report: insertion delay and skew by corner"; \
 	  $(MAKE) --no-print-directory clock_report BUILD=$$build || status=1; \
-	  echo "hand-off views"; \
 	  $(MAKE) --no-print-directory views BUILD=$$build || status=1; \
+	  return $$status; \
+	}; \
+	echo "sign-off, cell count, Vt share, floorplan, scan shift, clock report and views of each level, side by side"; \
+	level rsm 63300 > $(SIGNOFF_OUT)/rsm_checks.log 2>&1 & base=$$!; \
+	level rsm_final 67300 > $(SIGNOFF_OUT)/rsm_final_checks.log 2>&1 & final=$$!; \
+	status=0; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	for name in rsm rsm_final; do \
+	  echo "== $$name"; tail -40 $(SIGNOFF_OUT)/$$name.log; cat $(SIGNOFF_OUT)/$${name}_checks.log; \
 	done; \
 	echo "own check: final revision's macros against the base floorplan"; \
 	python3 scripts/check_frozen_macros.py build/rsm/base_floorplan.def build/rsm_final/placed.def || status=1; \

@@ -95,12 +95,12 @@ the check that stands in: every start of every run is held to 12 cycles.
 | `make cases` | runs the reference model's self-check and regenerates `tests/cases/` and the final revision's `tests/cases_final/` |
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make place_timing` | synthesis, floorplan, power grid, scan swap and placement, with placed timing at SS |
-| `make finish` | goes on with scan stitching, clock trees, routing, the ECO stage (`ECO=1` to edit), fill, the final netlist and GDS |
+| `make finish` | goes on with scan stitching, clock trees, routing, the ECO stage (`ECO=0` passes the routed database on unchanged), fill, the final netlist and GDS |
 | `make clock_report` | insertion delay and skew by corner on the routed database, for the records and the integration notes |
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of each; by the stage times of r17 and r21 it takes about nine hours, most of it in detailed routing at 12 threads |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side; by the stage times of r17 and r21 it takes about nine hours, most of it in detailed routing at 12 threads |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

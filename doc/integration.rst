@@ -67,10 +67,24 @@ SS with a skew of 95.1 ps and port registers within -16.5 to +12.9 ps; the
 route stage of r21 adds clock-leaf buffers at global route; how much of
 the wider spread they cause was not measured.
 
-The final revision's tree, from its clock-tree stage (r18), has a
-``clk_core`` insertion of 417.2 ps at SS and 260.8 ps at FF on placement
-parasitics, against 418.8 and 260.8 ps for the base at the same stage
-(r17). Its routed figures are not yet measured.
+The final revision, routed (r26, extracted parasitics), in ps:
+
+=============  ======  =========  =====  =================================
+Clock          Corner  Insertion  Skew   Port registers against the mean
+=============  ======  =========  =====  =================================
+``clk_core``   SS      399.7      125.7  -22.1 to +16.3
+``clk_core``   TT      306.0      111.8  -18.7 to +13.9
+``clk_core``   FF      255.0      105.6  -17.2 to +12.5
+``clk_coder``  SS      171.7      23.9   -16.9 to 0.0
+``clk_coder``  TT      128.9      17.0   -11.4 to 0.0
+``clk_coder``  FF      105.4      13.5   -8.5 to 0.0
+=============  ======  =========  =====  =================================
+
+The base figures were measured again in r26 on the same routed database and
+read the same. The worst hold slack inside the block is +4.3 ps at FF in
+the base and +3.1 ps in the final revision (r26). Flat timing at a top can
+read hold inside a block a few ps worse than the block alone, so time the
+block's hold paths flat before you rely on its model.
 
 Resets
 ------
@@ -100,7 +114,8 @@ shared between the levels, because the drops add: the block is designed for
 1.5% from those feed points, which leaves 1.5% for the SoC's own mesh down
 to M8. The sign-off's static analysis of the routed base, fed at those
 crossings, reads 8.05 mV on VSS, 1.15% of 0.7 V, and 6.79 mV on VDD (r21, as r17),
-at 69.9 mW.
+at 69.9 mW, and for the final revision 8.92 mV on VSS (1.27%) and 6.83 mV on
+VDD at 71.0 mW (r26).
 
 Revisions
 ---------
@@ -134,16 +149,12 @@ SPEF                 extracted parasitics of the final layout, one file
 SDC                  ``func`` and ``shift`` constraints of the block
 ===================  ============================================
 
-For the base revision the views were built from r17's routed database and
-read back once: the LEF abstract and the TT model into OpenROAD beside a
-small top that instantiates the block (270.0 x 135.0 um, 335 pins, 483
-timing groups), and the netlist with the three SPEF files into OpenSTA
-(321,842 cells with fill, 67,279 nets; OpenSTA reported 1,230 drivers
-without parasitics, not looked into). The views of r21 were built and
-read back the same way by ``make views`` (LEF abstract 270.0 x 135.0 um
-with 335 pins, TT model with 341 pins and 483 timing groups); their
-netlist and SPEF counts were not copied out. The final revision's views
-are not yet built.
+The views of both revisions were built by ``make views`` in r26 and read
+back once: the LEF abstract and the TT model into OpenROAD beside a small
+top that instantiates the block (270.0 x 135.0 um, 335 pins, 341 model
+pins, 483 timing groups, for each revision), and the netlist with the three
+SPEF files into OpenSTA (base 318,063 cells and 68,658 nets, final revision
+306,385 cells and 71,673 nets, fill included).
 
 The Liberty views are written in one session per corner, because with
 several corners loaded the fast view takes the slow clock-to-output and

@@ -52,6 +52,12 @@ r21    994d0b1     detailed route      +20.0     0            0        4.3    \-
 r21    994d0b1     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    25 pass; design tool: row open; recorded
 r21    994d0b1     routed ECO          \-        \-           \-       \-     \-        \-   \-        4 cells; DRT-1231 twice, stopped for time
 r22    994d0b1     global route        +8.8      0            0        8.9    0         \-   \-        final revision, same route stage
+r23    994d0b1     global route        -40.0     -235         8        9.5    0         \-   \-        final, 12 threads (r22 at 3: +8.8)
+r23    994d0b1     detailed route      -34.3     -174         8        3.1    \-        0    \-        final routed; lanes' clock 141 ps late
+r24    423ec1b     routed ECO          +20.0     0            0        4.3    \-        0    10,574    base: nothing to repair; 27 pass
+r25    423ec1b     routed ECO          \-        \-           \-       \-     \-        \-   \-        base, edits forced: stopped for memory
+r26    a11801c     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    base, make signoff: 27 pass, design open
+r26    a11801c     whole sign-off      +24.9     0            0        3.1    \-        0    11,012    final: 87 Vt swaps; 28 pass, design open
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -71,7 +77,10 @@ r17_clean_routed_signoff.rst (a clean clone routed and signed off as a
 whole, with its own checks and views),
 r21_routed_slew_closure.rst (the routed base with stronger scan registers
 and split scan enables: slew and clock slew closed; the final revision at
-global route, r22). r18 (final revision) is a clean
+global route, r22). r23_final_routed.rst (the final revision routed, its ECO, and the
+two revisions by path group), r24_eco_reroute.rst (why the ECO's router
+stopped, and the stage that passes), r26_clean_signoff.rst (``make
+signoff`` from a clean clone, both levels). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

@@ -12,57 +12,69 @@ SRAM macros in an L-shaped outline.
 
 ## Targets
 
-Each figure names the run that made it (table in `runs/index.rst`). The
-base revision `rsm` is from r21: r17's tree-stage database (a clean clone
-of b6d489b, whose stages up to the trees are unchanged since) routed in
-detail with the route stage of 994d0b1 and signed off as a whole with
-`--record` on 994d0b1, with the routed database passed on unchanged (ECO
-off). The final revision `rsm_final` (NR coexistence reservation,
-built from `eco/final.patch` in the base's outline, pins and macro
-placement) has, from a clean checkout, been built to global routing with
-the route stage of cb1a530 (r18).
+Each figure names the run that made it (table in `runs/index.rst`). Both
+revisions come from r26, one `make signoff` from a clean clone of
+a11801c, whose content stamps found every stage up to detailed routing
+unchanged in the build folders of r21 (base) and r23 (final), so it ran
+the ECO stage, fill, GDS, `signoff run --record`, the own checks and the
+views of both levels. The base's routed database is r21's: r17's
+tree-stage database routed in detail with the route stage of 994d0b1. The
+final revision `rsm_final` (NR coexistence reservation, built from
+`eco/final.patch` in the base's outline, pins and macro placement) is
+r18's tree-stage database routed in detail with the same route stage
+(r23), on which the ECO stage moved 87 cells of eight failing paths to a
+faster threshold flavour.
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r21) | global route, repaired: +8.8 ps (r22, route stage of 994d0b1) |
-| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r21) | global route: +8.9 ps at FF, +17.5 SS (r22) |
-| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r21; r17: 35 pins over, 360 ps) | global route: none over 208 ps (r22) |
-| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -18.6 to +30.1 ps at SS routed (r21) | -15.8 to +9.0 ps at SS after the tree (r18) |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | 392.1 ps mean, skew 111.3 routed (r21; r17: 388.4); three attempts made, open | 417.2 ps after the tree (r18) |
-| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r21; r17: 111.5 ps, 37 over) | global route: 193 pins over 40 ps at SS, slowest 57.2 ps (r22) |
-| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r21) | not routed |
-| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r21) | not routed |
-| throughput `symbol_cycles` | at most 18 | 18 (r21 bench) | 18 (`make final_sim`) |
-| latency `first_re_cycles` | at most 12 | 11 (r21 bench, recorded) | 11 (`make final_sim`) |
-| die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline (sign-off `frozen`, r15) |
-| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r21) | 66,023, -1.9% (r15) |
-| utilization over the L | 50% (base), near 54% (final) | 51.3% (r21) | 53.6% (r15) |
-| SLVT share | at most 32% | under 32% on the final netlist (r21; r17: 4.3%) | 0% placed |
-| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17) | 26 of 30, 17 of 20 |
-| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17) | 99.1%, 98.8% |
-| scan | 16 chains shift | all 16 chains shift on the final netlist (r21) | not routed |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r21, r26) | +24.9 ps, met at every corner, after the ECO's threshold swaps; -34.3 ps routed before them (r23, r26) |
+| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r21, r26) | met: +3.1 ps at FF, +21.9 ps at SS (r26) |
+| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r21, r26; r17: 35 pins over, 360 ps) | none over; worst 290.8 ps at SS, 232.8 at TT, 207.1 at FF (r26) |
+| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -18.6 to +30.1 ps at SS routed (r21, r26) | sign-off passes; -22.1 to +16.3 ps at SS routed (r26) |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | 392.1 ps mean, skew 111.3 routed (r21, r26; r17: 388.4); three attempts made, open | 399.7 ps mean, skew 125.7 routed (r26); open |
+| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r21, r26; r17: 111.5 ps, 37 over) | 43.4 ps at the slowest, none over (r26) |
+| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r21, r26) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r26) |
+| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r21, r26) | pass: 0 DRC violations, 0 router violations, LVS (r26) |
+| throughput `symbol_cycles` | at most 18 | 18 (r21, r26 bench) | 18 (r26 bench) |
+| latency `first_re_cycles` | at most 12 | 11 (r21, r26 bench) | 11 (r26 bench) |
+| die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r26) |
+| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r21, r26) | 66,307, -1.5% (r26) |
+| utilization over the L | 50% (base), near 54% (final) | 51.3% (r21, r26) | 53.1% (r26) |
+| SLVT share | at most 32% | 4.3% on the final netlist (r26) | 4.5% on the final netlist (r26) |
+| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17); pass (r26) | pass (r26) |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17); pass (r26) | pass (r26) |
+| scan | 16 chains shift | all 16 chains shift on the final netlist (r21, r26) | all 16 chains shift on the final netlist (r26) |
 
 The planned size replaces the specification's estimate of about 47,000
 instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-The base revision is not signed off. The whole sign-off of r21 passes 25
-checks, among them slack (setup and hold at every corner), electrical
-(no slew miss at any corner), clocks (no register clock pin over 60 ps at
-TT), LVS, DRC, routing, IR drop, equivalence and gate-level simulation, and
-all own checks pass (cell count, floorplan, scan shift of all 16 chains,
-clock report, views). The verdict is SIGNOFF OPEN on the one `tool:` row
-below. Two causes closed r17's slew misses: the resizer may not size scan
-registers, so single-drive elbow registers drove 56 um nets (the route
-stage now gives them a stronger drive), and scan-enable nets of up to 80
-pins routed as thin chains (now split to 24 pins each); see
-`runs/r21_routed_slew_closure.rst`. Still open: the ECO stage, which is on
-by default, made four edits on r21 and stopped twice with DRT-1231 on
-untouched registers, so `make signoff` from a clean checkout does not yet
-get past it; and `clk_core` insertion against the plan's budget. The final
-revision has been globally routed with the same route stage (r22) but not
-routed in detail or signed off, and release 1.0 is not made.
+Neither revision is signed off, and release 1.0 is not made. In r26 the
+whole sign-off passes 27 checks on the base and 28 on the final revision,
+among them slack (setup and hold in both modes at every corner),
+electrical, clocks, LVS, DRC, routing, IR drop, power, equivalence,
+gate-level simulation, coverage and mutants, and on the final revision
+`frozen` (outline, pins and pin order of the base floorplan). The one
+check left is `design`, on the `tool:` row below, which each level now
+carries in `signoff/pending`: the base's verdict is SIGNOFF OPEN, and the
+final revision's was SIGNOFF FAIL in r26 because its row was added after
+the run (with it, `--only design` gives OPEN). Own checks: see the run
+record `runs/r26_clean_signoff.rst`.
+
+The ECO stage now passes. On r21 it routed again every time it edited and
+stopped with DRT-1231; it now routes the whole design again from its
+guides after any new cell, and its triggers follow sign-off (2 ps on setup
+and hold, register clock pins measured at TT), so on the base it finds
+nothing to repair and on the final revision it moves 87 cells to a faster
+flavour, which needs no new wire (`runs/r24_eco_reroute.rst`,
+`runs/r23_final_routed.rst`). Its routing branch has not completed on this
+design: the one run that forced an edit (r25) was stopped for memory in the
+router's first iteration. Still open as well: `clk_core` insertion against
+the plan's budget; and the final revision's route stage, which at 12
+threads left setup at -40.0 ps after repair at global route where r22 at
+three threads read +8.8 ps, on paths from the mapper's lanes into the
+codeword store whose launching clock arrives 141 ps after the capturing one.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin
@@ -78,8 +90,9 @@ sign-off: only `SIGNOFF PASS` from it is signed off. It also needs Yosys
 and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`.
 
-The sign-off's `design` check fails one item, `bench/inside`, and it stays
-open in `signoff/pending` with a reason that starts with `tool:`. The locked
+The sign-off's `design` check fails one item, `bench/inside`, on both
+levels, and it stays open in `signoff/pending` with a reason that starts
+with `tool:` (tried again on signoff 1.6d in r26, still failing). The locked
 goal `bench_first_re_cycles` counts from the cycle in which the mapper takes
 a narrowband-symbol off its list, which no port shows, so the bench's
 checker (`tb/rsm_first_re_check.sv`) is bound into the mapper, and the

@@ -82,6 +82,10 @@ group keeps 143.1 ps. The final revision's worst groups are ``core_reg``
 paths between the mapper's lanes and the codeword store, where the clock
 tree of r18 puts the lanes' registers late.
 
+The routed final revision is drawn in ``route_final.png`` (written by
+``flow/finish.tcl`` with ``flow/layout_image.py`` in r26): macros in blue,
+the window fence in orange, pins in red.
+
 Sign-off (r26)
 --------------
 

@@ -59,11 +59,11 @@ gate-level simulation, coverage and mutants, and on the final revision
 check left is `design`, on the `tool:` row below, which each level now
 carries in `signoff/pending`: the base's verdict is SIGNOFF OPEN, and the
 final revision's was SIGNOFF FAIL in r26 because its row was added after
-the run (with it, `--only design` gives OPEN). Own checks: see the run
-record `runs/r26_clean_signoff.rst`.
+the run (with it, `--only design` gives OPEN). Every own check passed on
+both levels (`runs/r26_clean_signoff.rst`).
 
-The ECO stage now passes. On r21 it routed again every time it edited and
-stopped with DRT-1231; it now routes the whole design again from its
+The ECO stage now passes. On r21 it edited where sign-off found nothing to
+mend, and its router stopped with DRT-1231 on untouched pins; it now routes the whole design again from its
 guides after any new cell, and its triggers follow sign-off (2 ps on setup
 and hold, register clock pins measured at TT), so on the base it finds
 nothing to repair and on the final revision it moves 87 cells to a faster

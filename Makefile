@@ -35,7 +35,7 @@ signoff:
 	  name=$$1; planned=$$2; build=build/$$name; status=0; \
 	  signoff run signoff/$$name.toml -j 8 --record --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_OUT)/$$name.log 2>&1 || status=1; \
 	  python3 scripts/check_cells.py $$build/synth.v --planned $$planned || status=1; \
-	  python3 scripts/check_cells.py $$build/final.v --no-size || status=1; \
+	  python3 scripts/check_cells.py $$build/final.v --no-size --planned $$planned || status=1; \
 	  python3 scripts/check_floorplan.py $$build/placed.def $$build/reports/floorplan.json || status=1; \
 	  python3 scripts/scan_shift.py --map $$build/reports/scan_chains.txt --netlist $$build/final.v --work $$build/scan_shift || status=1; \
 	  $(MAKE) --no-print-directory clock_report BUILD=$$build || status=1; \

@@ -56,8 +56,8 @@ def main():
     low = args.planned * (1 - SIZE_TOLERANCE)
     high = args.planned * (1 + SIZE_TOLERANCE)
     if args.no_size:
-        print(f"planned size         {args.planned} synthesized: not judged on this netlist "
-              f"({(total - args.planned) / args.planned:+.1%})")
+        print(f"planned size         {args.planned} synthesized (this level's, from --planned): not judged on "
+              f"this netlist, {(total - args.planned) / args.planned:+.1%} against it")
     else:
         size_ok = low <= total <= high
         print(f"planned size         {args.planned} +-{SIZE_TOLERANCE:.0%}: "

@@ -503,8 +503,14 @@ Unchanged cells stay locked and only new cells move, each with a free site
 on both sides. The global router follows the edits incrementally, so only
 the changed nets get new guides. Every wire is then destroyed and the
 detailed router routes the whole design again from the guides, which takes
-about as long as the route stage's own detailed route (110 minutes at 12
-threads). An incremental route, in which only the changed nets and their
+about as long as the route stage's own detailed route: in r28, one hold
+buffer and one clock buffer on r27's routed base, 69.3 minutes for the
+stage and 0 markers, where r27's own detailed route took 68.6 minutes at 12
+threads. The new routes move slack everywhere: r28's worst FF hold fell
+from +4.3 to +3.0 ps although the endpoint at +4.3 ps got its buffer, and
+setup from +20.0 to +19.4 ps. That shift is about as large as the 2 ps
+margins, and the stage times its result once without editing again, so a
+slack that the new routes push below zero is left to sign-off. An incremental route, in which only the changed nets and their
 neighbours lose their wires, stopped with DRT-1231 on pins of untouched
 registers in every attempt (r13, r14, r16, r21). The router's checker,
 run on r21's routed database read back from disk

@@ -58,6 +58,13 @@ r24    423ec1b     routed ECO          +20.0     0            0        4.3    \-
 r25    423ec1b     routed ECO          \-        \-           \-       \-     \-        \-   \-        base, edits forced: stopped for memory
 r26    a11801c     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    base, make signoff: 27 pass, design open
 r26    a11801c     whole sign-off      +24.9     0            0        3.1    \-        0    11,012    final: 87 Vt swaps; 28 pass, design open
+r27    8cafe7a     detailed route      +20.0     0            0        4.3    0         0    \-        base from nothing: r21 figure for figure
+r27    b90c81c     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    base from nothing: 27 pass, design open
+r28    8cafe7a     routed ECO          +19.4     0            0        3.0    \-        0    \-        forced edits: whole design routed again, clean
+r29    8cafe7a     global route        +18.1     0            0        8.2    0         \-   \-        base at 3 threads: same as at 12
+r30    8cafe7a     global route        -40.0     -235         8        9.5    0         \-   \-        final at 3 threads: r23's figure, not r22's
+r30b   b90c81c     global route        +8.8      0            0        8.9    0         \-   \-        final at 12 threads: r22's figure, not r23's
+r31    b90c81c     global route        -40.0     -235         8        9.5    0         \-   \-        final at 3 threads again: as r30
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -80,7 +87,9 @@ and split scan enables: slew and clock slew closed; the final revision at
 global route, r22). r23_final_routed.rst (the final revision routed, its ECO, and the
 two revisions by path group), r24_eco_reroute.rst (why the ECO's router
 stopped, and the stage that passes), r26_clean_signoff.rst (``make
-signoff`` from a clean clone, both levels). r18 (final revision) is a clean
+signoff`` from a clean clone, both levels), r27_clean_rebuild.rst (the
+base rebuilt from nothing and signed off, the ECO's routing branch in r28,
+and the route stage by thread count in r29 to r31). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

@@ -23,7 +23,12 @@ final revision `rsm_final` (NR coexistence reservation, built from
 `eco/final.patch` in the base's outline, pins and macro placement) is
 r18's tree-stage database routed in detail with the same route stage
 (r23), on which the ECO stage moved 87 cells of eight failing paths to a
-faster threshold flavour.
+faster threshold flavour. The base was then made again from nothing in
+r27: a clean clone of 8cafe7a on a machine that held none of the earlier
+builds, every stage rebuilt by `make finish` (1 hour 54 minutes to the GDS)
+and signed off as a whole on b90c81c. Every stage and sign-off figure
+equalled r21's (`runs/r27_clean_rebuild.rst`), so the base column stands
+for r27 as well.
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
@@ -63,18 +68,31 @@ the run (with it, `--only design` gives OPEN). Every own check passed on
 both levels (`runs/r26_clean_signoff.rst`).
 
 The ECO stage now passes. On r21 it edited where sign-off found nothing to
-mend, and its router stopped with DRT-1231 on untouched pins; it now routes the whole design again from its
-guides after any new cell, and its triggers follow sign-off (2 ps on setup
-and hold, register clock pins measured at TT), so on the base it finds
-nothing to repair and on the final revision it moves 87 cells to a faster
-flavour, which needs no new wire (`runs/r24_eco_reroute.rst`,
-`runs/r23_final_routed.rst`). Its routing branch has not completed on this
-design: the one run that forced an edit (r25) was stopped for memory in the
-router's first iteration. Still open as well: `clk_core` insertion against
-the plan's budget; and the final revision's route stage, which at 12
-threads left setup at -40.0 ps after repair at global route where r22 at
-three threads read +8.8 ps, on paths from the mapper's lanes into the
-codeword store whose launching clock arrives 141 ps after the capturing one.
+mend, and its router stopped with DRT-1231 on untouched pins; it now routes
+the whole design again from its guides after any new cell, and its
+triggers follow sign-off (2 ps on setup and hold, register clock pins
+measured at TT), so on the base it finds nothing to repair and on the final
+revision it moves 87 cells to a faster flavour, which needs no new wire
+(`runs/r24_eco_reroute.rst`, `runs/r23_final_routed.rst`). Its routing
+branch ran through in r28: with its triggers widened so that it had to add
+a hold buffer and a clock buffer on r27's routed base, it routed all
+68,539 nets again from the guides in 69 minutes with 0 markers, and setup
+moved from +20.0 to +19.4 ps and FF hold from +4.3 to +3.0 ps. The stage
+times its result once and does not edit again, so a slack that the new
+routes push below zero would be left to sign-off; r28's database was not
+signed off.
+
+Still open: `clk_core` insertion against the plan's budget; and the final
+revision's repair at global route, which from the same tree-stage figures
+lands on one of two results: -40.0 ps over 8 endpoints, on paths from the
+mapper's lanes into the codeword store whose launching clock arrives 141
+ps after the capturing one (r23 at 12 threads, r30 and r31 at three), or
++8.8 ps (r22 at three threads, r30b at 12). It repeats at a given thread
+count on one machine and database, and flips with the count and between
+machines; the logs part in the first hold repair. r26's final revision
+comes from the -40.0 ps route, which the ECO's threshold swaps closed
+(`runs/r27_clean_rebuild.rst`). The base lands on the same figures at every
+count and machine tried.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin
@@ -113,7 +131,7 @@ the check that stands in: every start of every run is held to 12 cycles.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side; by the stage times of r17 and r21 it takes about nine hours, most of it in detailed routing at 12 threads |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side; by the stage times of r27 and r30 it takes about five hours on a 15-core machine: 1 hour 54 minutes for the base to the GDS, about two and a half for the final revision, and about 40 minutes for the two sign-offs and views side by side |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

@@ -67,22 +67,24 @@ SS with a skew of 95.1 ps and port registers within -16.5 to +12.9 ps; the
 route stage of r21 adds clock-leaf buffers at global route; how much of
 the wider spread they cause was not measured.
 
-The final revision, routed (r26, extracted parasitics), in ps:
+The final revision, routed (r30b, extracted parasitics; r26's route read
+399.7 ps of insertion and 125.7 ps of skew at SS), in ps:
 
 =============  ======  =========  =====  =================================
 Clock          Corner  Insertion  Skew   Port registers against the mean
 =============  ======  =========  =====  =================================
-``clk_core``   SS      399.7      125.7  -22.1 to +16.3
-``clk_core``   TT      306.0      111.8  -18.7 to +13.9
-``clk_core``   FF      255.0      105.6  -17.2 to +12.5
-``clk_coder``  SS      171.7      23.9   -16.9 to 0.0
-``clk_coder``  TT      128.9      17.0   -11.4 to 0.0
-``clk_coder``  FF      105.4      13.5   -8.5 to 0.0
+``clk_core``   SS      400.1      128.4  -21.9 to +15.3
+``clk_core``   TT      306.2      114.2  -18.5 to +12.9
+``clk_core``   FF      255.3      107.1  -17.0 to +11.5
+``clk_coder``  SS      172.0      23.1   -16.7 to 0.0
+``clk_coder``  TT      129.1      16.4   -11.2 to 0.0
+``clk_coder``  FF      105.5      13.1   -8.4 to 0.0
 =============  ======  =========  =====  =================================
 
-The base figures were measured again in r26 on the same routed database and
-read the same. The worst hold slack inside the block is +4.3 ps at FF in
-the base and +3.1 ps in the final revision (r26). Flat timing at a top can
+The base figures were measured again in r26 on the same routed database,
+and in r27 on a base rebuilt from nothing, and read the same. The worst
+hold slack inside the block is +4.3 ps at FF in the base and +3.0 ps in
+the final revision (r30b; +3.1 ps in r26). Flat timing at a top can
 read hold inside a block a few ps worse than the block alone, so time the
 block's hold paths flat before you rely on its model.
 
@@ -115,7 +117,7 @@ shared between the levels, because the drops add: the block is designed for
 to M8. The sign-off's static analysis of the routed base, fed at those
 crossings, reads 8.05 mV on VSS, 1.15% of 0.7 V, and 6.79 mV on VDD (r21, as r17),
 at 69.9 mW, and for the final revision 8.92 mV on VSS (1.27%) and 6.83 mV on
-VDD at 71.0 mW (r26).
+VDD at 71.0 mW (r26, r30b).
 
 Revisions
 ---------
@@ -149,8 +151,9 @@ SPEF                 extracted parasitics of the final layout, one file
 SDC                  ``func`` and ``shift`` constraints of the block
 ===================  ============================================
 
-The views of both revisions were built by ``make views`` in r26 and read
-back once: the LEF abstract and the TT model into OpenROAD beside a small
+The views of both revisions were built by ``make views`` in r26, and
+again in r27 (base) and r30b (final revision) with the same counts, and
+read back: the LEF abstract and the TT model into OpenROAD beside a small
 top that instantiates the block (270.0 x 135.0 um, 335 pins, 341 model
 pins, 483 timing groups, for each revision), and the netlist with the three
 SPEF files into OpenSTA (base 318,063 cells and 68,658 nets, final revision

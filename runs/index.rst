@@ -65,6 +65,8 @@ r29    8cafe7a     global route        +18.1     0            0        8.2    0 
 r30    8cafe7a     global route        -40.0     -235         8        9.5    0         \-   \-        final at 3 threads: r23's figure, not r22's
 r30b   b90c81c     global route        +8.8      0            0        8.9    0         \-   \-        final at 12 threads: r22's figure, not r23's
 r31    b90c81c     global route        -40.0     -235         8        9.5    0         \-   \-        final at 3 threads again: as r30
+r30b   b90c81c     detailed route      +8.1      0            0        3.0    \-        0    \-        final from nothing: meets, ECO nothing to do
+r30b   b90c81c     whole sign-off      +8.1      0            0        3.0    \-        0    11,012    final: 28 pass, design open
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working

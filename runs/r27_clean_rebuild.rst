@@ -66,6 +66,9 @@ model beside a small top (341 pins, 483 timing groups), and the netlist
 r26. The final netlist holds 68,910 cells without taps and fill (+8.9%
 against the planned 63,300 synthesized, not judged there).
 
+The layout picture that the finish stage wrote (``route.png``) is byte for
+byte the committed one of r21.
+
 So the base's sign-off figures are made from committed files alone, every
 stage built in one chain on a machine that held none of the earlier
 builds, at the pinned thread counts.
@@ -115,6 +118,83 @@ and ends at +8.37 ps at three threads and +7.94 ps at 12. The hold
 buffers placed there, on paths out of the mapper's lanes, are where the
 two setup results part after the incremental global route; which of the
 resizer's steps depends on the thread count was not traced further.
+
+The final revision routed from nothing (r30b)
+---------------------------------------------
+
+r30b is ``make final_layout`` in r30's clone, moved to b90c81c, on r30's
+build folder: the stages up to the clock trees were unchanged, and the
+route stage, the ECO stage, fill and the GDS ran at the flow's thread
+counts (the route stage at 12). So the final revision too was built from a
+clean clone on this machine, in two makes: 25 minutes from synthesis to the
+clock trees (beside r27's detailed route), 94.3 minutes for the route stage
+(repair at global route 18.5, detailed route 67.2, 0 markers; peak 29.1
+GB), 1.8 for the ECO stage and about 10 for fill and the GDS.
+
+Its repair at global route landed on +8.8 ps (see the table above), and
+the routed design meets on its own, without the ECO's swaps:
+
+===========  ========================  ========================
+Group        routed (r30b)             r23 routed, before ECO
+===========  ========================  ========================
+core_reg     +22.5 / +3.0 / +24.4      -34.3 / +3.1 / +21.9
+sram_in      +8.1 / +5.9 / +70.7       -1.5 / +8.6 / +70.8
+sram_read    +484.2 / +54.3 / +21.9    +486.3 / +57.0 / +25.0
+clock_gate   +72.1 / +29.2 / +82.4     +80.3 / +27.0 / +80.7
+cmd_in       +136.3 / +22.5 / +62.9    +144.5 / +15.7 / +58.4
+cw_in        +559.2 / +8.2 / +34.4     +559.3 / +8.6 / +36.0
+re_out       +105.1 / +32.7 / +83.9    +92.9 / +40.3 / +89.0
+re_ready     +117.2 / +20.9 / +58.4    +126.6 / +13.4 / +53.3
+ready_out    +132.9 / +77.8 / +154.6   \-
+reset_in     +414.4 / +9.6 / +38.5     \-
+scan_in      +302.7 / +17.3 / +33.1    +311.1 / +9.4 / +27.8
+scan_out     +240.4 / +60.2 / +117.9   \-
+coder_reg    +776.0 / +10.1 / +32.2    +774.6 / +9.4 / +31.3
+all          +8.1 / +3.0 / +21.9       -34.3 / +3.1 / +21.9
+===========  ========================  ========================
+
+Each cell is setup at SS / hold at FF / hold at SS in ps on the route
+stage's extraction; TNS and failing endpoints are 0 in every r30b cell. A
+dash marks a group that the r23 record does not list. The crossing groups
+kept +635 ps and more. The ECO stage found nothing under its margins (worst
+setup +8.1 ps, hold +3.0 ps, no register clock pin over 58 ps at TT) and
+passed the routed database on. The worst setup is now an SRAM input
+(``sram_in``), and ``core_reg``, r23's failing group, keeps +22.5 ps.
+
+Own checks on r30b's build: 66,307 synthesized cells (-1.5% of the planned
+67,300), SLVT 4.4% on the final netlist, utilization 53.1% over the L, all
+floorplan checks, the 11 macros where the base floorplan has them, and the
+clock report (``clk_core`` 400.1 ps mean at SS, skew 128.4 ps, port
+registers -21.9 to +15.3 ps; 306.2 ps at TT and 255.3 ps at FF).
+
+The final netlist with fill has fewer instances than the base's (306,385
+against 318,063), which r26 noted and left. Counted by master: the final
+revision has 71,953 cells without taps and fill against the base's 68,910,
+and 234,421 fill and tap cells against 249,142, since its larger logic
+leaves fewer gaps to fill; both have 3,864 taps and 11 macros.
+
+Whole sign-off of r30b, as ``make signoff`` runs it for the final
+revision (``signoff run signoff/rsm_final.toml -j 8 --record``, 19.5
+minutes, peak 8.8 GB; the cell counts, floorplan, macro, clock, scan and
+views checks above and below): 28 checks pass, ``frozen`` among them
+(outline, pins and pin order of the base floorplan unchanged), and the
+verdict is SIGNOFF OPEN on the design check's ``tool:`` row. Setup +8.11
+ps at SS (``u_mapper.g_lane[2].u_lane.words[1]_reg`` into the context
+SRAM's write data), hold +2.95 ps at FF (``shift`` and ``func``), slew
+287.1 ps at the worst at SS (0 over 320), register clock-pin slew 44.3 ps
+at TT, port registers within 21.9 ps of the ``clk_core`` mean at SS, IR
+drop 1.27% (8.92 mV) on VSS and 0.98% (6.83 mV) on VDD, 70.96 mW on the
+workload at TT, cell area 11,012 um2, wire length 523,409 um. All 16 scan
+chains shift on the final netlist (14,164 flops). ``make views`` wrote and
+read back the views (306,385 cells and 71,673 nets with fill; LEF
+270.0 x 135.0 um, 335 pins; TT model 341 pins, 483 timing groups).
+``runs/signoff.csv`` holds r30b's figures for ``rsm_final`` now, in place
+of r26's.
+
+r26 and r30b are two final revisions from the same committed files, on two
+routes: r26's met through the ECO's threshold swaps (+24.9 ps), r30b's by
+its own repair (+8.1 ps). Which one a run of the flow makes depends on the
+branch that the repair at global route takes (above).
 
 The ECO's routing branch (r28)
 ------------------------------

@@ -28,44 +28,50 @@ r27: a clean clone of 8cafe7a on a machine that held none of the earlier
 builds, every stage rebuilt by `make finish` (1 hour 54 minutes to the GDS)
 and signed off as a whole on b90c81c. Every stage and sign-off figure
 equalled r21's (`runs/r27_clean_rebuild.rst`), so the base column stands
-for r27 as well.
+for r27 as well. The final revision was also made again from nothing on
+that machine (r30 to the clock trees, r30b from there by `make
+final_layout` on b90c81c) and signed off as a whole: its route stage landed
+on the route that meets by itself (+8.1 ps), the ECO found nothing to
+repair, and 28 checks pass. The final column gives r30b's figures, with
+r26's beside them where they differ.
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r21, r26) | +24.9 ps, met at every corner, after the ECO's threshold swaps; -34.3 ps routed before them (r23, r26) |
-| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r21, r26) | met: +3.1 ps at FF, +21.9 ps at SS (r26) |
-| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r21, r26; r17: 35 pins over, 360 ps) | none over; worst 290.8 ps at SS, 232.8 at TT, 207.1 at FF (r26) |
-| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -18.6 to +30.1 ps at SS routed (r21, r26) | sign-off passes; -22.1 to +16.3 ps at SS routed (r26) |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | 392.1 ps mean, skew 111.3 routed (r21, r26; r17: 388.4); three attempts made, open | 399.7 ps mean, skew 125.7 routed (r26); open |
-| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r21, r26; r17: 111.5 ps, 37 over) | 43.4 ps at the slowest, none over (r26) |
-| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r21, r26) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r26) |
-| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r21, r26) | pass: 0 DRC violations, 0 router violations, LVS (r26) |
-| throughput `symbol_cycles` | at most 18 | 18 (r21, r26 bench) | 18 (r26 bench) |
-| latency `first_re_cycles` | at most 12 | 11 (r21, r26 bench) | 11 (r26 bench) |
-| die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r26) |
-| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r21, r26) | 66,307, -1.5% (r26) |
-| utilization over the L | 50% (base), near 54% (final) | 51.3% (r21, r26) | 53.1% (r26) |
-| SLVT share | at most 32% | 4.3% on the final netlist (r26) | 4.5% on the final netlist (r26) |
-| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17); pass (r26) | pass (r26) |
-| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17); pass (r26) | pass (r26) |
-| scan | 16 chains shift | all 16 chains shift on the final netlist (r21, r26) | all 16 chains shift on the final netlist (r26) |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r21, r26) | +8.1 ps, met at every corner by the route stage alone, the ECO finding nothing to repair (r30b); r26: +24.9 ps after the ECO's threshold swaps on a route at -34.3 ps (r23) |
+| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r21, r26) | met: +3.0 ps at FF, +21.9 ps at SS (r30b; r26: +3.1 at FF) |
+| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r21, r26; r17: 35 pins over, 360 ps) | none over; worst 287.1 ps at SS, 228.8 at TT, 221.6 at FF (r30b; r26: 290.8 at SS) |
+| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -18.6 to +30.1 ps at SS routed (r21, r26) | sign-off passes; -21.9 to +15.3 ps at SS routed (r30b; r26: -22.1 to +16.3) |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | 392.1 ps mean, skew 111.3 routed (r21, r26; r17: 388.4); three attempts made, open | 400.1 ps mean, skew 128.4 routed (r30b; r26: 399.7, 125.7); open |
+| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r21, r26, r27; r17: 111.5 ps, 37 over) | 44.3 ps at the slowest, none over (r30b; r26: 43.4) |
+| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r21, r26) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r26, r30b) |
+| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r21, r26) | pass: 0 DRC violations, 0 router violations, LVS (r26, r30b) |
+| throughput `symbol_cycles` | at most 18 | 18 (r21, r26 bench) | 18 (r26, r30b bench) |
+| latency `first_re_cycles` | at most 12 | 11 (r21, r26 bench) | 11 (r26, r30b bench) |
+| die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r26, r30b) |
+| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r21, r26) | 66,307, -1.5% (r26, r30b) |
+| utilization over the L | 50% (base), near 54% (final) | 51.3% (r21, r26) | 53.1% (r26, r30b) |
+| SLVT share | at most 32% | 4.3% on the final netlist (r26) | 4.4% on the final netlist (r30b; r26 after its swaps: 4.5%) |
+| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17); pass (r26, r27) | pass (r26, r30b) |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17); pass (r26, r27) | pass (r26, r30b) |
+| scan | 16 chains shift | all 16 chains shift on the final netlist (r21, r26) | all 16 chains shift on the final netlist (r26, r30b) |
 
 The planned size replaces the specification's estimate of about 47,000
 instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-Neither revision is signed off, and release 1.0 is not made. In r26 the
-whole sign-off passes 27 checks on the base and 28 on the final revision,
+Neither revision is signed off, and release 1.0 is not made. In r26, and
+again in r27 and r30b from nothing, the whole sign-off passes 27 checks on
+the base and 28 on the final revision,
 among them slack (setup and hold in both modes at every corner),
 electrical, clocks, LVS, DRC, routing, IR drop, power, equivalence,
 gate-level simulation, coverage and mutants, and on the final revision
 `frozen` (outline, pins and pin order of the base floorplan). The one
 check left is `design`, on the `tool:` row below, which each level now
-carries in `signoff/pending`: the base's verdict is SIGNOFF OPEN, and the
-final revision's was SIGNOFF FAIL in r26 because its row was added after
-the run (with it, `--only design` gives OPEN). Every own check passed on
-both levels (`runs/r26_clean_signoff.rst`).
+carries in `signoff/pending`: both verdicts are SIGNOFF OPEN in r27 and
+r30b (in r26 the final revision's was SIGNOFF FAIL, because its row was
+added after that run). Every own check passed on both levels
+(`runs/r26_clean_signoff.rst`, `runs/r27_clean_rebuild.rst`).
 
 The ECO stage now passes. On r21 it edited where sign-off found nothing to
 mend, and its router stopped with DRT-1231 on untouched pins; it now routes
@@ -90,9 +96,10 @@ ps after the capturing one (r23 at 12 threads, r30 and r31 at three), or
 +8.8 ps (r22 at three threads, r30b at 12). It repeats at a given thread
 count on one machine and database, and flips with the count and between
 machines; the logs part in the first hold repair. r26's final revision
-comes from the -40.0 ps route, which the ECO's threshold swaps closed
-(`runs/r27_clean_rebuild.rst`). The base lands on the same figures at every
-count and machine tried.
+comes from the -40.0 ps route, which the ECO's threshold swaps closed, and
+r30b's from the +8.8 ps route, which met without them, so a run of `make
+signoff` elsewhere may take either way (`runs/r27_clean_rebuild.rst`). The
+base lands on the same figures at every count and machine tried.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin
@@ -131,7 +138,7 @@ the check that stands in: every start of every run is held to 12 cycles.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side; by the stage times of r27 and r30 it takes about five hours on a 15-core machine: 1 hour 54 minutes for the base to the GDS, about two and a half for the final revision, and about 40 minutes for the two sign-offs and views side by side |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side; by the stage times of r27 and r30 it takes about five hours on a 15-core machine: 1 hour 54 minutes for the base to the GDS, about 2 hours 10 minutes for the final revision, and about 40 minutes for the two sign-offs and views side by side |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

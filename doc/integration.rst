@@ -159,6 +159,15 @@ pins, 483 timing groups, for each revision), and the netlist with the three
 SPEF files into OpenSTA (base 318,063 cells and 68,658 nets, final revision
 306,385 cells and 71,673 nets, fill included).
 
+OpenSTA reports 1,230 drivers without parasitics in the base's SPEF and
+1,258 in the final revision's (r27, r30b). Each of them drives no load, so
+no timed net lacks its parasitics. They are the load cells that the clock
+tree builder adds to balance its leaves (1,111 in the base, 1,139 in the
+final revision), 87 read-data bits of the SRAMs that the design does not
+use (85 on the two repetition-state SRAMs, 2 on the context SRAM), and 32
+buffers, eight in each lane, that synthesis placed on the lane's kept nets
+``rd_word_hold`` and ``requests_hold`` and that nothing reads.
+
 The Liberty views are written in one session per corner, because with
 several corners loaded the fast view takes the slow clock-to-output and
 hides hold misses at the top. The SRAM macros have typical views only, so

@@ -101,6 +101,14 @@ r30b's from the +8.8 ps route, which met without them, so a run of `make
 signoff` elsewhere may take either way (`runs/r27_clean_rebuild.rst`). The
 base lands on the same figures at every count and machine tried.
 
+Each lane carries eight buffers that drive nothing (32 of the 63,590
+synthesized cells): synthesis put them on the nets `rd_word_hold` and
+`requests_hold`, which the RTL marks keep so that only a multiplexer
+follows the late read grant, but no cell of the netlist reads those two
+nets. How the logic behind the grant was mapped instead was not examined. They were found in the SPEF read-back of r27
+and r30b (drivers without parasitics) and are left in both revisions,
+whose RTL is frozen.
+
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin
 and the resets reaching only their synchronizers (r13's worst path and the

@@ -67,6 +67,8 @@ r30b   b90c81c     global route        +8.8      0            0        8.9    0 
 r31    b90c81c     global route        -40.0     -235         8        9.5    0         \-   \-        final at 3 threads again: as r30
 r30b   b90c81c     detailed route      +8.1      0            0        3.0    \-        0    \-        final from nothing: meets, ECO nothing to do
 r30b   b90c81c     whole sign-off      +8.1      0            0        3.0    \-        0    11,012    final: 28 pass, design open
+r32    0d898ec     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    base, one make signoff: as r27
+r32    0d898ec     whole sign-off      +7.7      0            0        2.9    \-        0    11,012    final, same make: r30b within 0.4 ps
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -91,7 +93,8 @@ two revisions by path group), r24_eco_reroute.rst (why the ECO's router
 stopped, and the stage that passes), r26_clean_signoff.rst (``make
 signoff`` from a clean clone, both levels), r27_clean_rebuild.rst (the
 base rebuilt from nothing and signed off, the ECO's routing branch in r28,
-and the route stage by thread count in r29 to r31). r18 (final revision) is a clean
+and the route stage by thread count in r29 to r31). r32_release_run.rst (one
+``make signoff`` of both levels from a clean clone of 0d898ec, release 1.0). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

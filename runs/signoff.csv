@@ -21,11 +21,11 @@ rsm_final,core_area_um2,35579.9
 rsm_final,die_area_um2,36450
 rsm_final,excepted_endpoints,328
 rsm_final,exceptions,14
-rsm_final,hold_slack_ns,0.002951
+rsm_final,hold_slack_ns,0.002939
 rsm_final,max_delays_ns,1
 rsm_final,period_ns,1.01725
-rsm_final,power_mw,70.9559
-rsm_final,setup_slack_ns,0.00811
+rsm_final,power_mw,70.9557
+rsm_final,setup_slack_ns,0.007701
 rsm_final,synth_cells,66307
 rsm_final,timed_endpoints,59050
-rsm_final,wire_length_um,523409
+rsm_final,wire_length_um,523403

@@ -8,78 +8,70 @@ codeword, scrambles and modulates it, and hands resource elements to the
 precoder and IFFT neighbor. It is a flat ASAP7 block at 983.04 MHz with 11
 SRAM macros in an L-shaped outline.
 
-![routed design, r21](runs/route.png)
+![routed base, r32](runs/route.png)
 
 ## Targets
 
-Each figure names the run that made it (table in `runs/index.rst`). Both
-revisions come from r26, one `make signoff` from a clean clone of
-a11801c, whose content stamps found every stage up to detailed routing
-unchanged in the build folders of r21 (base) and r23 (final), so it ran
-the ECO stage, fill, GDS, `signoff run --record`, the own checks and the
-views of both levels. The base's routed database is r21's: r17's
-tree-stage database routed in detail with the route stage of 994d0b1. The
-final revision `rsm_final` (NR coexistence reservation, built from
-`eco/final.patch` in the base's outline, pins and macro placement) is
-r18's tree-stage database routed in detail with the same route stage
-(r23), on which the ECO stage moved 87 cells of eight failing paths to a
-faster threshold flavour. The base was then made again from nothing in
-r27: a clean clone of 8cafe7a on a machine that held none of the earlier
-builds, every stage rebuilt by `make finish` (1 hour 54 minutes to the GDS)
-and signed off as a whole on b90c81c. Every stage and sign-off figure
-equalled r21's (`runs/r27_clean_rebuild.rst`), so the base column stands
-for r27 as well. The final revision was also made again from nothing on
-that machine (r30 to the clock trees, r30b from there by `make
-final_layout` on b90c81c) and signed off as a whole: its route stage landed
-on the route that meets by itself (+8.1 ps), the ECO found nothing to
-repair, and 28 checks pass. The final column gives r30b's figures, with
-r26's beside them where they differ.
+Release 1.0 is commit 0d898ec. Both columns come from r32, one `make
+signoff` of that commit from a clean clone into an empty build folder,
+which built both revisions from nothing, signed each off, ran every own
+check and wrote and read back the views of both, in 4 hours 38 minutes
+(`runs/r32_release_run.rst`). The commits after 0d898ec change only
+documents, run records and the recorded sign-off figures that r32 wrote
+(`runs/signoff.csv`). The final revision `rsm_final` adds NR
+coexistence reservation, built from `eco/final.patch` in the base's
+outline, pins and macro placement. Earlier runs are named where they
+showed the same figure or a different one: r21 and r27 built the same
+base, r30b and r26 the final revision (r26 on another route, closed by
+the ECO's threshold swaps). Each figure's run is in `runs/index.rst`.
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r21, r26) | +8.1 ps, met at every corner by the route stage alone, the ECO finding nothing to repair (r30b); r26: +24.9 ps after the ECO's threshold swaps on a route at -34.3 ps (r23) |
-| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r21, r26) | met: +3.0 ps at FF, +21.9 ps at SS (r30b; r26: +3.1 at FF) |
-| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r21, r26; r17: 35 pins over, 360 ps) | none over; worst 287.1 ps at SS, 228.8 at TT, 221.6 at FF (r30b; r26: 290.8 at SS) |
-| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -18.6 to +30.1 ps at SS routed (r21, r26) | sign-off passes; -21.9 to +15.3 ps at SS routed (r30b; r26: -22.1 to +16.3) |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | 392.1 ps mean, skew 111.3 routed (r21, r26; r17: 388.4); three attempts made, open | 400.1 ps mean, skew 128.4 routed (r30b; r26: 399.7, 125.7); open |
-| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r21, r26, r27; r17: 111.5 ps, 37 over) | 44.3 ps at the slowest, none over (r30b; r26: 43.4) |
-| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r21, r26) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r26, r30b) |
-| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r21, r26) | pass: 0 DRC violations, 0 router violations, LVS (r26, r30b) |
-| throughput `symbol_cycles` | at most 18 | 18 (r21, r26 bench) | 18 (r26, r30b bench) |
-| latency `first_re_cycles` | at most 12 | 11 (r21, r26 bench) | 11 (r26, r30b bench) |
-| die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r26, r30b) |
-| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r21, r26) | 66,307, -1.5% (r26, r30b) |
-| utilization over the L | 50% (base), near 54% (final) | 51.3% (r21, r26) | 53.1% (r26, r30b) |
-| SLVT share | at most 32% | 4.3% on the final netlist (r26) | 4.4% on the final netlist (r30b; r26 after its swaps: 4.5%) |
-| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17); pass (r26, r27) | pass (r26, r30b) |
-| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17); pass (r26, r27) | pass (r26, r30b) |
-| scan | 16 chains shift | all 16 chains shift on the final netlist (r21, r26) | all 16 chains shift on the final netlist (r26, r30b) |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r32, as r21 and r27) | +7.7 ps, met at every corner by the route stage alone, the ECO finding nothing to repair (r32; r30b: +8.1); r26: +24.9 ps after the ECO's threshold swaps on a route at -34.3 ps (r23) |
+| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r32, as r21 and r27) | met: +2.9 ps at FF, +21.9 ps at SS (r32; r30b: +3.0 at FF) |
+| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r32, as r21; r17: 35 pins over, 360 ps) | none over; worst 287.1 ps at SS, 228.8 at TT, 221.6 at FF (r32, as r30b) |
+| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -18.6 to +30.1 ps at SS routed (r32, as r21) | sign-off passes; -21.8 to +15.4 ps at SS routed (r32; r30b: -21.9 to +15.3) |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | 392.1 ps mean, skew 111.3 routed (r32, as r21; r17: 388.4); three attempts made, open | 400.1 ps mean, skew 128.7 routed (r32; r30b: 128.4); open |
+| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r32, as r21; r17: 111.5 ps, 37 over) | 44.4 ps at the slowest, none over (r32; r30b: 44.3) |
+| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r32, as r21) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r32, as r26 and r30b) |
+| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r32) | pass: 0 DRC violations, 0 router violations, LVS (r32) |
+| throughput `symbol_cycles` | at most 18 | 18 (r32 bench) | 18 (r32 bench) |
+| latency `first_re_cycles` | at most 12 | 11 (r32 bench) | 11 (r32 bench) |
+| die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r32) |
+| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r32) | 66,307, -1.5% (r32) |
+| utilization over the L | 50% (base), near 54% (final) | 51.3% (r32) | 53.1% (r32) |
+| SLVT share | at most 32% | 4.3% on the final netlist (r32) | 4.4% on the final netlist (r32; r26 after its swaps: 4.5%) |
+| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17); pass (r32) | pass (r32) |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17); pass (r32) | pass (r32) |
+| scan | 16 chains shift | all 16 chains shift on the final netlist (r32) | all 16 chains shift on the final netlist (r32) |
 
 The planned size replaces the specification's estimate of about 47,000
 instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-Neither revision is signed off, and release 1.0 is not made. In r26, and
-again in r27 and r30b from nothing, the whole sign-off passes 27 checks on
-the base and 28 on the final revision,
-among them slack (setup and hold in both modes at every corner),
-electrical, clocks, LVS, DRC, routing, IR drop, power, equivalence,
-gate-level simulation, coverage and mutants, and on the final revision
-`frozen` (outline, pins and pin order of the base floorplan). The one
-check left is `design`, on the `tool:` row below, which each level now
-carries in `signoff/pending`: both verdicts are SIGNOFF OPEN in r27 and
-r30b (in r26 the final revision's was SIGNOFF FAIL, because its row was
-added after that run). Every own check passed on both levels
-(`runs/r26_clean_signoff.rst`, `runs/r27_clean_rebuild.rst`).
+Neither revision is signed off. Release 1.0 goes ahead without a sign-off
+pass, from the routed databases that r32 made. In r32 the whole sign-off
+passes 26 checks on the base and 27 on the final revision, among them
+slack (setup and hold in both modes at every corner), electrical, clocks,
+LVS, DRC, routing, IR drop, power, equivalence, gate-level simulation,
+coverage and mutants, and on the final revision `frozen` (outline, pins
+and pin order of the base floorplan). `lock` and `record` were not
+applicable there, since a clean clone has no locked folder beside it and
+`--record` writes the figures instead of comparing them. The one check
+left is `design`, on the `tool:` row below, which each level carries in
+`signoff/pending`, so both verdicts are SIGNOFF OPEN, and `signoff run
+--release` was not run. Every own check passed on both levels.
 
 The ECO stage now passes. On r21 it edited where sign-off found nothing to
 mend, and its router stopped with DRT-1231 on untouched pins; it now routes
 the whole design again from its guides after any new cell, and its
 triggers follow sign-off (2 ps on setup and hold, register clock pins
-measured at TT), so on the base it finds nothing to repair and on the final
-revision it moves 87 cells to a faster flavour, which needs no new wire
-(`runs/r24_eco_reroute.rst`, `runs/r23_final_routed.rst`). Its routing
+measured at TT), so on the base it finds nothing to repair. On the final
+revision's -34.3 ps route of r23 it moved 87 cells to a faster flavour,
+which needs no new wire, and on the routes of r30b and r32 it found
+nothing to repair (`runs/r24_eco_reroute.rst`,
+`runs/r23_final_routed.rst`). Its routing
 branch ran through in r28: with its triggers widened so that it had to add
 a hold buffer and a clock buffer on r27's routed base, it routed all
 68,539 nets again from the guides in 69 minutes with 0 markers, and setup
@@ -93,20 +85,25 @@ revision's repair at global route, which from the same tree-stage figures
 lands on one of two results: -40.0 ps over 8 endpoints, on paths from the
 mapper's lanes into the codeword store whose launching clock arrives 141
 ps after the capturing one (r23 at 12 threads, r30 and r31 at three), or
-+8.8 ps (r22 at three threads, r30b at 12). It repeats at a given thread
++8.8 ps (r22 at three threads, r30b and r32 at 12). It repeats at a given thread
 count on one machine and database, and flips with the count and between
 machines; the logs part in the first hold repair. r26's final revision
 comes from the -40.0 ps route, which the ECO's threshold swaps closed, and
 r30b's from the +8.8 ps route, which met without them, so a run of `make
 signoff` elsewhere may take either way (`runs/r27_clean_rebuild.rst`). The
-base lands on the same figures at every count and machine tried.
+base lands on the same figures at every count and machine tried. From the
+same global route (the same DEF and guides), the final revision's detailed
+route at 12 threads parted between r30b and r32 in its first iteration and
+ended 0.4 ps apart in setup; the base's repeated byte for byte in r27 and
+r32.
 
 Each lane carries eight buffers that drive nothing (32 of the 63,590
 synthesized cells): synthesis put them on the nets `rd_word_hold` and
 `requests_hold`, which the RTL marks keep so that only a multiplexer
 follows the late read grant, but no cell of the netlist reads those two
-nets. How the logic behind the grant was mapped instead was not examined. They were found in the SPEF read-back of r27
-and r30b (drivers without parasitics) and are left in both revisions,
+nets. How the logic behind the grant was mapped instead was not
+examined. They were found in the SPEF read-back of r27, r30b and r32
+(drivers without parasitics) and are left in both revisions,
 whose RTL is frozen.
 
 The RTL was frozen at 4699524. Changes after the freeze, each with its
@@ -125,7 +122,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts at
 
 The sign-off's `design` check fails one item, `bench/inside`, on both
 levels, and it stays open in `signoff/pending` with a reason that starts
-with `tool:` (tried again on signoff 1.6d in r26, still failing). The locked
+with `tool:` (tried again on signoff 1.6d in r26 and before r32, still failing). The locked
 goal `bench_first_re_cycles` counts from the cycle in which the mapper takes
 a narrowband-symbol off its list, which no port shows, so the bench's
 checker (`tb/rsm_first_re_check.sv`) is bound into the mapper, and the
@@ -146,7 +143,7 @@ the check that stands in: every start of every run is held to 12 cycles.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side; by the stage times of r27 and r30 it takes about five hours on a 15-core machine: 1 hour 54 minutes for the base to the GDS, about 2 hours 10 minutes for the final revision, and about 40 minutes for the two sign-offs and views side by side |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side; r32 took 4 hours 38 minutes on a 15-core machine: 2 hours 9 minutes for the base to the GDS, 1 hour 56 minutes for the final revision, and 33 minutes for the two sign-offs, own checks and views side by side; detailed routing needs about 30 GB |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

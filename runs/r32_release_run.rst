@@ -125,6 +125,11 @@ with 341 pins and 483 timing groups beside a small top, and the netlist
 with three SPEF files in OpenSTA (318,063 cells and 68,658 nets; 306,385
 and 71,673).
 
-Not done in r32: ``signoff run --release``, which needs every check to
-pass, and a second run to see whether the final revision's detailed route
+Afterwards ``signoff run --release`` ran on r32's builds of both levels,
+with ``runs/signoff.csv`` as committed. It fails on ``design`` alone
+(``bench/inside``, the ``tool:`` row, which a release does not allow to
+stay open): SIGNOFF FAIL with 27 checks passed on the base and 28 on the
+final revision, ``record`` now among them.
+
+Not done: a second run to see whether the final revision's detailed route
 parts again.

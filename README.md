@@ -60,8 +60,11 @@ and pin order of the base floorplan). `lock` and `record` were not
 applicable there, since a clean clone has no locked folder beside it and
 `--record` writes the figures instead of comparing them. The one check
 left is `design`, on the `tool:` row below, which each level carries in
-`signoff/pending`, so both verdicts are SIGNOFF OPEN, and `signoff run
---release` was not run. Every own check passed on both levels.
+`signoff/pending`, so both verdicts are SIGNOFF OPEN. `signoff run
+--release` on r32's builds fails on that item alone, since a release allows
+no open row: 27 checks pass on the base and 28 on the final revision,
+`record` among them against the committed figures. Every own check passed
+on both levels.
 
 The ECO stage now passes. On r21 it edited where sign-off found nothing to
 mend, and its router stopped with DRT-1231 on untouched pins; it now routes

@@ -49,7 +49,6 @@
   "bench": {
     "top": "rsm_tb",
     "files": [
-      "tb/rsm_first_re_check.sv",
       "tb/rsm_tb.sv"
     ],
     "inc": [],

@@ -350,9 +350,9 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      file = $fopen(stim_path, "r");
      if (file == 0) begin
        fail({"cannot open ", stim_path});
-@@ -512,6 +518,23 @@
-     progress($sformatf("FIGURE first_re_cycles %0d", rsm_first_re_pkg::worst_cycles));
-   endfunction
+@@ -490,6 +496,23 @@
+     end
+   endtask
  
 +  // Run a second case in the same run, after a core reset between packets, because a testbench
 +  // takes at most twelve runs
@@ -374,7 +374,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    task automatic finish_run();
      if (queue_head != queue_tail)
        progress($sformatf("note: %0d codeword words still queued at the end",
-@@ -547,6 +570,7 @@
+@@ -524,6 +547,7 @@
      void'($value$plusargs("stall=%s", stall_mode));
      void'($value$plusargs("cwgap=%d", coder_gap));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -382,7 +382,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      if (stall_mode != "none" && stall_mode != "random" && stall_mode != "long")
        fail({"unknown stall pattern ", stall_mode});
      if (!run_failed)
-@@ -570,6 +594,11 @@
+@@ -547,6 +571,11 @@
          check_scan_reset(1'b1);
          check_scan_reset(1'b0);
        end

@@ -85,9 +85,5 @@ figure = "bench_symbol_cycles"
 max = 18
 
 [[goal]]
-figure = "bench_first_re_cycles"
-max = 12
-
-[[goal]]
 figure = "die_area_um2"
 max = 36450

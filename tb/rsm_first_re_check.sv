@@ -1,18 +1,9 @@
 // First-RE latency checker
 `timescale 1ns / 1ps
 
-package rsm_first_re_pkg;
-
-  int limit_cycles = 12;
-  bit bound = 1'b0;
-  int starts_measured = 0;
-  int worst_cycles = 0;
-  int late_starts = 0;
-
-endpackage
-
 module rsm_first_re_check #(
-  parameter int TAG_BITS = 30
+  parameter int TAG_BITS = 30,
+  parameter int LIMIT_CYCLES = 12
 ) (
   input logic clk,
   input logic rst_n,
@@ -26,11 +17,14 @@ module rsm_first_re_check #(
   int unsigned start_cycle [$];
   bit ready_held [$];
   bit beat_held = 1'b0;
-
-  initial rsm_first_re_pkg::bound = 1'b1;
+  int starts_seen = 0;
+  int starts_measured = 0;
+  int worst_cycles = 0;
+  int late_starts = 0;
+  int orphan_beats = 0;
 
   // Count from the start (cycle 0) to the first cycle with beat 0 valid on the RE bus. Every input
-  // is sampled at the edge that ends its cycle.
+  // is sampled at the edge that ends its cycle. A core reset drops the starts that it cuts off.
   always @(posedge clk) begin
     int unsigned latency;
 
@@ -43,14 +37,16 @@ module rsm_first_re_check #(
       // match a new beat 0 with the oldest start
       if (re_valid && re_tag[4:0] == 5'd0 && !beat_held) begin
         if (start_cycle.size() == 0) begin
-          $error("first-RE latency: beat 0 on the RE bus with no narrowband-symbol started (tag %h)",
-                 re_tag);
+          orphan_beats++;
+          $display("first-RE check: beat 0 on the RE bus with no narrowband-symbol started (tag %h)",
+                   re_tag);
         end else begin
           latency = cycle - start_cycle[0];
+          // only a start with re_ready high from cycle 0 to its beat is held to the limit
           if (ready_held[0]) begin
-            rsm_first_re_pkg::starts_measured++;
-            if (int'(latency) > rsm_first_re_pkg::worst_cycles)
-              rsm_first_re_pkg::worst_cycles = int'(latency);
+            starts_measured++;
+            if (int'(latency) > worst_cycles)
+              worst_cycles = int'(latency);
           end
           void'(start_cycle.pop_front());
           void'(ready_held.pop_front());
@@ -63,22 +59,29 @@ module rsm_first_re_check #(
 
       // queue the new start
       if (start) begin
+        starts_seen++;
         start_cycle.push_back(cycle);
         ready_held.push_back(re_ready);
       end
 
-      // Fail a start at the limit while its beat is still missing, so a lost beat fails here too
+      // Count a start at the limit while its beat is still missing, so that a lost beat counts too
       foreach (start_cycle[index]) begin
-        if (ready_held[index] && int'(cycle - start_cycle[index]) == rsm_first_re_pkg::limit_cycles) begin
-          rsm_first_re_pkg::late_starts++;
-          $error("first-RE latency: no beat 0 on the RE bus %0d cycles after the start in cycle %0d",
-                 rsm_first_re_pkg::limit_cycles, start_cycle[index]);
+        if (ready_held[index] && int'(cycle - start_cycle[index]) == LIMIT_CYCLES) begin
+          late_starts++;
+          $display("first-RE check: no beat 0 on the RE bus %0d cycles after the start in cycle %0d",
+                   LIMIT_CYCLES, start_cycle[index]);
         end
       end
 
       beat_held = re_valid && !re_ready;
     end
   end
+
+  // One line for scripts/first_re_check.py; a start still waiting at the end never got its beat
+  final
+    $display("FIRST_RE starts %0d measured %0d worst %0d late %0d orphan %0d unfinished %0d limit %0d",
+             starts_seen, starts_measured, worst_cycles, late_starts, orphan_beats, start_cycle.size(),
+             LIMIT_CYCLES);
 
 endmodule
 

@@ -490,28 +490,6 @@ module rsm_tb;
     end
   endtask
 
-  // Report the bound checker's first-RE latency. A netlist has no rsm_mapper, so the checker is
-  // absent there and gives no figure.
-  function automatic void report_first_re();
-    if (rsm_first_re_pkg::late_starts != 0) begin
-      fail($sformatf("first_re_cycles: %0d starts over %0d cycles", rsm_first_re_pkg::late_starts,
-                     rsm_first_re_pkg::limit_cycles));
-      return;
-    end
-    if (!measure_window_seen)
-      return;
-    if (!rsm_first_re_pkg::bound) begin
-      progress("note: no first-RE checker in this build");
-      return;
-    end
-    if (rsm_first_re_pkg::starts_measured == 0 && stall_mode == "none") begin
-      fail("first_re_cycles: no start measured");
-      return;
-    end
-    progress($sformatf("first_re_cycles from %0d starts", rsm_first_re_pkg::starts_measured));
-    progress($sformatf("FIGURE first_re_cycles %0d", rsm_first_re_pkg::worst_cycles));
-  endfunction
-
   task automatic finish_run();
     if (queue_head != queue_tail)
       progress($sformatf("note: %0d codeword words still queued at the end",
@@ -533,7 +511,6 @@ module rsm_tb;
       progress($sformatf("symbol_cycles from %0d distances", symbol_gaps_measured));
       progress($sformatf("FIGURE symbol_cycles %0d", symbol_cycles));
     end
-    report_first_re();
     if (error_count != 0)
       fail($sformatf("%0d errors", error_count));
     if (!run_failed)

@@ -1,13 +1,11 @@
 # Clock leaf repair, shared by the route and ECO stages
-# The tree stage sizes the leaf nets on placement parasitics. In r14 the routed leaf nets of the codeword store's
-# bank interface registers read up to 95.7 ps at SS at their register clock pins, where global routing read 38 to
-# 114 ps and the tree stage 65 ps: the leaf wires run round the congestion there. These procedures find the clock
-# nets with a register clock pin slower than a limit on the parasitics loaded, and hang their registers on new clock
-# buffers, one for each group of registers that lie close together.
 
 # Clock nets with a register clock pin slower than limit (ps, the worst corner loaded), as a dict of name to
 # {slow pin count, register clock pins}. Macro clock pins are left out: each hangs on a buffer of its own whose
 # delay sets the SRAM clock offset.
+# The tree stage sizes the leaf nets on placement parasitics. In r14 the routed leaf nets of the codeword store's
+# bank interface registers read up to 95.7 ps at SS at their register clock pins, where global routing read 38 to
+# 114 ps and the tree stage 65 ps: the leaf wires run round the congestion there.
 proc slow_clock_nets {limit} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {

@@ -1,12 +1,4 @@
 # Timing ECO on the routed database
-# Times SS setup and FF and SS hold on the route stage's extraction, and mends what misses by its margin with edits
-# that the routing survives: setup by moving the cells of failing paths to a faster threshold flavour of the same
-# footprint (RVT to LVT to SLVT), which needs no new wires, slew by a buffer ahead of the slow loads, and hold by a
-# buffer ahead of each failing endpoint, and register clock pins whose edge is too slow by a clock buffer beside them.
-# Only the new buffers move, and every net is routed again from its guides. The resizer's own repair is not used
-# here: on a routed database read from disk it crashed in the global router's net callback or stopped with RSZ-0074
-# in r13.
-# The database is written as eco.odb whether or not anything was mended, so that fill always starts from one stage.
 source flow/setup.tcl
 source flow/clock_leaves.tcl
 set stage_start [clock seconds]
@@ -78,6 +70,8 @@ proc faster_flavour {master} {
 }
 
 # The edits run unless ECO=0, which only times the routed database and passes it on.
+# The resizer's own repair is not used: on a routed database read from disk it crashed in the global router's net
+# callback or stopped with RSZ-0074 in r13.
 if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::env(ECO_HOLD_MARGIN) || \
     $electrical_misses || $slow_clock_pins)} {
   set masters {}
@@ -97,6 +91,7 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   puts [format "Clock: %d clock buffers on %d nets" $clock_buffers [dict size $slow_clocks]]
 
   # Setup: faster flavours on the data cells of each failing path, worst first
+  # A faster threshold flavour of the same footprint (RVT to LVT to SLVT) needs no new wires
   set swapped 0
   foreach pass {1 2 3 4 5 6} {
     set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
@@ -251,6 +246,7 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
 } else {
   puts $report [expr {$::env(ECO) ? "Nothing to repair" : "ECO edits off (ECO=0); the routed database is passed on"}]
   puts $report ""
+  # The database is written as eco.odb whether or not anything was mended, so that fill always starts from one stage
   write_db $build/eco.odb
   file copy -force $build/route.spef $build/eco.spef
 }

@@ -1,10 +1,10 @@
 # Register clock pins at TT
-# Sign-off holds register clock pins to 60 ps at TT, where r21's read up to 12 ps faster than at SS (52.4 against
-# 64.3 ps), so the ECO measures them in a session of TT views of its own and buffers only the nets listed here.
 source flow/setup.tcl
 source flow/clock_leaves.tcl
 
 # Read the TT views
+# Sign-off holds register clock pins to 60 ps at TT, where r21's read up to 12 ps faster than at SS (52.4 against
+# 64.3 ps), so the ECO measures them in a session of TT views of its own and buffers only the nets listed here
 suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140

@@ -1,8 +1,4 @@
 # Hand-off views
-# VIEW_PART=model writes the Liberty model of one corner (VIEW_CORNER: SS, TT or FF) in a session of its own, since
-# with several corners loaded every model gets the slow clock-to-output. VIEW_PART=abstract writes the LEF abstract,
-# the SPEF, the netlist and the GDS, VIEW_PART=sdc the SDC of one mode (VIEW_MODE), and VIEW_PART=check reads the
-# LEF and the TT model back.
 source flow/setup.tcl
 set views $build/views
 file mkdir $views
@@ -44,6 +40,8 @@ proc views_sdc {} {
 }
 
 if {$part eq "model"} {
+  # One corner (VIEW_CORNER: SS, TT or FF) in a session of its own, since with several corners loaded every model
+  # gets the slow clock-to-output
   set corner $::env(VIEW_CORNER)
   read_corner $corner
   read_db $build/final.odb

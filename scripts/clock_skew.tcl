@@ -1,9 +1,4 @@
-# Clock insertion delay and skew by corner on a routed database
-# Reads the database named by CLOCK_DB, extracts its wires, and reports for each clock and each of the SS, FF and
-# TT corners the insertion delay (mean arrival at the register clock pins), the earliest and latest arrival, the skew
-# between them, and the offsets of the registers on port paths from the mean. These are the figures that the records
-# and the integration notes give. Sign-off judges port-register skew and clock-pin slew itself, so this report
-# fails only where it cannot measure. The report goes to reports/clock_skew.rpt.
+# Clock insertion delay and skew by corner
 source flow/setup.tcl
 set failures {}
 
@@ -90,6 +85,7 @@ puts $report "mean of the registers on port paths."
 close $report
 
 puts [read [open $reports/clock_skew.rpt]]
+# Sign-off judges port-register skew and clock-pin slew itself, so this report fails only where it cannot measure
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {
     puts "FAIL $failure"

@@ -1,8 +1,4 @@
-# Path-group table of a database, for comparing runs and revisions
-# Reads GROUP_DB (with GROUP_SPEF when given; with GROUP_GLOBAL=1, global-route parasitics from a global route made
-# in the session with the route stage's capacity; else placement parasitics), the functional constraints and the
-# flow's path groups, adds the mapper's symbol scan as a group of its own, and writes the table to GROUP_REPORT: setup at
-# SS, hold at FF and SS.
+# Path-group table of a database
 source flow/setup.tcl
 read_two_corners
 read_db $::env(GROUP_DB)
@@ -21,6 +17,8 @@ if {![llength $scan_registers]} {
 group_path -name symbol_scan -to [get_pins -of_objects $scan_registers -filter "direction == input"]
 define_groups
 
+# Parasitics from GROUP_SPEF when given; with GROUP_GLOBAL=1, from a global route made in the session with the
+# route stage's capacity; else from placement
 if {$::env(GROUP_SPEF) ne ""} {
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {

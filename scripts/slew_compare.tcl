@@ -1,12 +1,10 @@
-# Pin slews of one database at SS, from global-route estimates or from a routed extraction
-# MODE=gr routes the database DB globally in the session (as the route stage does) and times on global-route
-# parasitics; MODE=rt reads SPEF for both corners. Writes OUT: one line a pin, kind (C for clock nets, D for others),
-# pin, net and worst slew in ps, for clock pins over 30 ps and data pins over 150 ps. scripts/slew_compare.py compares
-# two such files. Run from the repository root with the flow's environment (BUILD, PLATFORM_DIR, ROUTING_LAYERS,
-# FLOW_SDC).
+# Pin slews at SS, global-route or extracted
+# Run from the repository root with the flow's environment (BUILD, PLATFORM_DIR, ROUTING_LAYERS, FLOW_SDC)
 source flow/setup.tcl
 read_two_corners
 set mode $::env(MODE)
+# MODE=gr routes DB globally in the session, as the route stage does, and times on global-route parasitics;
+# MODE=rt reads SPEF for both corners
 if {$mode eq "gr"} {
   read_db $::env(DB)
   set_parasitics

@@ -1,7 +1,4 @@
-# Wire capacitance of the placement estimate against the routed extraction
-# Reads a routed database and its SPEF, and compares for signal and clock nets the total wire capacitance that the
-# placement estimate gives with the one extracted from the routed wires. The ratio calibrates the wire RC that the
-# placement and clock-tree stages use. Also gives the SS setup WNS and TNS on each.
+# Wire capacitance, placement estimate against extraction
 source flow/setup.tcl
 read_views
 read_db $::env(RC_DB)
@@ -35,6 +32,7 @@ read_spef $::env(RC_SPEF)
 lassign [wire_caps] extracted counts
 set extracted_timing [setup_figures]
 
+# The ratio calibrates the wire RC that the placement and clock-tree stages use
 set report [open $::env(RC_REPORT) w]
 puts $report [format "%-8s %8s %14s %14s %8s" nets count "estimate fF" "extracted fF" ratio]
 foreach kind {signal clock} {

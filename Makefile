@@ -55,7 +55,35 @@ signoff:
 	python3 scripts/check_frozen_macros.py build/rsm/base_floorplan.def build/rsm_final/placed.def || status=1; \
 	echo "own check: four-state reset simulation"; \
 	./scripts/xcheck.sh build/xcheck || status=1; \
+	for name in rsm rsm_final; do \
+	  echo "own check: first-RE latency of $$name"; \
+	  $(MAKE) --no-print-directory first_re_$$name || { status=1; failed="$$failed first-RE latency ($$name);"; }; \
+	  echo "own check: port registers within the spread at the clock stage of $$name"; \
+	  $(MAKE) --no-print-directory spread_check BUILD=build/$$name || { status=1; failed="$$failed port-register spread at the clock stage ($$name);"; }; \
+	done; \
+	if [ $$status != 0 ]; then echo "make signoff: FAIL;$${failed:- see the sign-off and own checks above}"; fi; \
 	exit $$status
+
+# The clock stage goes on past port registers outside the spread when CONTINUE_ON_SPREAD is 1, and lists them
+spread_check:
+	@file=$(BUILD)/reports/port_spread.txt; \
+	test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; \
+	count=$$(sed -n 's/^\([0-9][0-9]*\) port registers outside the spread of .*/\1/p' $$file); \
+	test -n "$$count" || { echo "FAIL $$file has no count line"; exit 1; }; \
+	grep '^FAIL' $$file | head -20; \
+	tail -1 $$file; \
+	test "$$count" = 0
+
+# First-RE latency: the bench with tb/rsm_first_re_check.sv bound into the mapper, every run of each revision
+FIRST_RE_MODELS := $(SIM_MODELS)
+.PHONY: first_re first_re_rsm first_re_rsm_final spread_check
+first_re: first_re_rsm first_re_rsm_final
+first_re_rsm:
+	python3 scripts/first_re_check.py --design design.json --checker tb/rsm_first_re_check.sv --inc rtl \
+	  --models $(FIRST_RE_MODELS) --work build/first_re/rsm --jobs $(JOBS)
+first_re_rsm_final: final_src
+	python3 scripts/first_re_check.py --design design_final.json --checker $(FINAL_SRC)/tb/rsm_first_re_check.sv \
+	  --inc $(FINAL_SRC)/rtl --models $(FIRST_RE_MODELS) --work build/first_re/rsm_final --jobs $(JOBS)
 
 # Four-state reset simulation in Icarus
 xcheck:
@@ -134,8 +162,10 @@ final_sim: $(FINAL_SIM_DIR)/Vrsm_tb
 	  grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || fail=1; \
 	done; exit $$fail
 
-# CI set: function checks in the background while the flow runs to placement
-test:
+# CI set: function checks of both revisions and the first-RE check in the background while the base runs to
+# placement and the final revision is synthesized. Coverage and mutants of the final revision are left to
+# make signoff, to keep CI near 20 minutes.
+test: final_src
 	@mkdir -p $(CI_OUT)
 	@echo "reference model self-check and case regeneration"
 	python3 model/rsm_model.py > $(CI_OUT)/model.log 2>&1 || (tail -20 $(CI_OUT)/model.log; exit 1)
@@ -144,23 +174,46 @@ test:
 	git diff --exit-code --stat -- tests/cases tests/cases_final
 	@echo "four-state reset simulation"
 	./scripts/xcheck.sh build/xcheck
-	@echo "function checks: lock, design, bench, coverage, mutants"
+	@echo "base function checks: lock, design, bench, coverage, mutants"
+	@echo "final revision function checks: lock, design, bench"
+	@echo "first-RE latency of both revisions"
 	@signoff run signoff/rsm.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1 & \
 	function_pid=$$!; \
-	status=0; \
-	echo "flow to placement"; \
-	$(MAKE) --no-print-directory place_timing BUILD=build/rsm || status=1; \
+	signoff run signoff/rsm_final.toml --only lock,design,bench -j 2 --out $(CI_OUT)/function_final > $(CI_OUT)/function_final.log 2>&1 & \
+	final_function_pid=$$!; \
+	$(MAKE) --no-print-directory first_re JOBS=2 > $(CI_OUT)/first_re.log 2>&1 & \
+	first_re_pid=$$!; \
+	$(MAKE) --no-print-directory synth $(FINAL_FLOW) > $(CI_OUT)/synth_final.log 2>&1 & \
+	final_synth_pid=$$!; \
+	status=0; failed=""; \
+	echo "base flow to placement"; \
+	$(MAKE) --no-print-directory place_timing BUILD=build/rsm || { status=1; failed="$$failed base flow;"; }; \
 	if [ $$status = 0 ]; then \
-	  echo "early sign-off on the placed database"; \
-	  signoff run signoff/rsm.toml --early build/rsm/placed.odb --out $(CI_OUT)/early > $(CI_OUT)/early.log 2>&1 || status=1; \
+	  echo "early sign-off on the base's placed database"; \
+	  signoff run signoff/rsm.toml --early build/rsm/placed.odb --out $(CI_OUT)/early > $(CI_OUT)/early.log 2>&1 || { status=1; failed="$$failed base early sign-off;"; }; \
 	  tail -4 $(CI_OUT)/early.log; \
 	  echo "floorplan check"; \
-	  python3 scripts/check_floorplan.py build/rsm/placed.def build/rsm/reports/floorplan.json || status=1; \
+	  python3 scripts/check_floorplan.py build/rsm/placed.def build/rsm/reports/floorplan.json || { status=1; failed="$$failed floorplan;"; }; \
 	  echo "port register check"; \
-	  python3 scripts/check_ports.py build/rsm/synth.v || status=1; \
+	  python3 scripts/check_ports.py build/rsm/synth.v || { status=1; failed="$$failed port registers;"; }; \
 	fi; \
-	wait $$function_pid || status=1; \
+	echo "final revision synthesis"; \
+	if wait $$final_synth_pid; then \
+	  echo "early sign-off on the final revision's synthesized netlist"; \
+	  signoff run signoff/rsm_final.toml --early $(FINAL_BUILD)/synth.v --out $(CI_OUT)/early_final > $(CI_OUT)/early_final.log 2>&1 || { status=1; failed="$$failed final early sign-off;"; }; \
+	  tail -4 $(CI_OUT)/early_final.log; \
+	else \
+	  tail -20 $(CI_OUT)/synth_final.log; status=1; failed="$$failed final synthesis;"; \
+	fi; \
+	wait $$first_re_pid || { status=1; failed="$$failed first-RE latency;"; }; \
+	grep -E '^(first-RE check|worst|FAIL)' $(CI_OUT)/first_re.log; \
+	wait $$function_pid || { status=1; failed="$$failed base function checks;"; }; \
+	echo "== base function checks"; \
 	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|fail |figures' $(CI_OUT)/function.log; \
+	wait $$final_function_pid || { status=1; failed="$$failed final function checks;"; }; \
+	echo "== final revision function checks"; \
+	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|fail |figures' $(CI_OUT)/function_final.log; \
+	if [ $$status != 0 ]; then echo "make test: FAIL;$$failed"; fi; \
 	exit $$status
 
 lint:

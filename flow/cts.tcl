@@ -485,6 +485,14 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 >
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $reports/cts.rpt
 report_design_area
 
+# List the port registers outside the spread for the make, which fails on them after a run that went on
+set spread_file [open $reports/port_spread.txt w]
+foreach failure $failures {
+  puts $spread_file "FAIL $failure"
+}
+puts $spread_file "[llength $failures] port registers outside the spread of $::env(PORT_SPREAD) ps"
+close $spread_file
+
 # Save the database, under another name when a check failed
 puts [read [open $reports/cts.rpt]]
 if {[llength $failures]} {

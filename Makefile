@@ -163,8 +163,7 @@ final_sim: $(FINAL_SIM_DIR)/Vrsm_tb
 	done; exit $$fail
 
 # CI set: function checks of both revisions and the first-RE check in the background while the base runs to
-# placement and the final revision is synthesized. Coverage and mutants of the final revision are left to
-# make signoff, to keep CI near 20 minutes.
+# placement and the final revision is synthesized
 test: final_src
 	@mkdir -p $(CI_OUT)
 	@echo "reference model self-check and case regeneration"
@@ -175,11 +174,11 @@ test: final_src
 	@echo "four-state reset simulation"
 	./scripts/xcheck.sh build/xcheck
 	@echo "base function checks: lock, design, bench, coverage, mutants"
-	@echo "final revision function checks: lock, design, bench"
+	@echo "final revision function checks: lock, design, bench, coverage, mutants"
 	@echo "first-RE latency of both revisions"
 	@signoff run signoff/rsm.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1 & \
 	function_pid=$$!; \
-	signoff run signoff/rsm_final.toml --only lock,design,bench -j 2 --out $(CI_OUT)/function_final > $(CI_OUT)/function_final.log 2>&1 & \
+	signoff run signoff/rsm_final.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function_final > $(CI_OUT)/function_final.log 2>&1 & \
 	final_function_pid=$$!; \
 	$(MAKE) --no-print-directory first_re JOBS=2 > $(CI_OUT)/first_re.log 2>&1 & \
 	first_re_pid=$$!; \

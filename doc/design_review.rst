@@ -84,8 +84,8 @@ First review
      - The start is defined as the cycle that takes the narrowband-symbol
        off the list and issues its first read. The planned path is nine
        cycles, and the output register is the skid buffer's main register.
-     - first-RE checker that the testbench binds into ``rsm_mapper``, hit
-       by every run
+     - the first-RE check: the testbench with a checker bound into
+       ``rsm_mapper``, every run
    * - R8
      - The claim registered one-hot requests over all 96 narrowbands, which
        alone exceeded the block's size at 96 entries.
@@ -254,10 +254,14 @@ Findings after the first whole run
      - moderate
      - The counters are removed from the RTL. A checker bound into the
        mapper counts from the start to the first valid beat 0 on
-       ``re_valid`` and fails the run when a start passes 12 cycles with
-       ``re_ready`` high. The locked limits hold ``bench_first_re_cycles``
-       at 12 at most. Every start takes 11 cycles.
-     - every run; ``FIGURE first_re_cycles`` of ``test=workload``
+       ``re_valid``. The first-RE check (``scripts/first_re_check.py``, in
+       ``make test`` and ``make signoff``) builds the testbench with the
+       checker for each revision and holds every start of every run to 12
+       cycles with ``re_ready`` high; the sign-off's bench, which may not
+       reach inside the design, leaves the checker out. r33: 11 cycles at
+       most over 12,899 starts of the base, 12 over 14,945 of the final
+       revision.
+     - the first-RE check, every run of both revisions
    * - F4
      - The mutant check left six survivors, three of them in control
        logic, with no reason given for any of them.

@@ -369,8 +369,10 @@ cycles of its start. Cycle 0 is the cycle in which the mapper takes the
 narrowband-symbol off the transmission list and issues its first codeword
 read, and the count ends in the first cycle in which its beat 0 is valid on
 ``re_valid``. The limit holds for every start while ``re_ready`` is high
-from cycle 0 to that beat. The testbench reports the largest count of a run
-as ``first_re_cycles``.
+from cycle 0 to that beat. The first-RE check (``make first_re``) runs every
+run of the testbench with a checker bound into the mapper, which sees cycle
+0, and reports the largest count as ``first_re_cycles`` with the number of
+starts measured.
 
 ``re_ready`` low stalls the bus without loss. Beats are never dropped,
 duplicated or reordered, however long the stall.

@@ -229,8 +229,8 @@ checks the handshake and reset rules of every port in every run.
 Run                                  Covers
 ===================================  ===================================================
 ``test=workload``                    all six cells, lists of one to five entries, slots
-                                     of one bank; prints ``FIGURE symbol_cycles`` and
-                                     ``FIGURE first_re_cycles``; power
+                                     of one bank; prints ``FIGURE symbol_cycles``;
+                                     power
 ``test=basic``                       QPSK over a block of four subframes, 16QAM, PSS,
                                      SSS, PBCH, CRS, DMRS, partial allocations
 ``test=collide``                     claims lost every second hop interval, counting,
@@ -256,15 +256,23 @@ Run                                  Covers
 ===================================  ===================================================
 
 The RTL carries an assertion on the registered lowest free entry of the
-scheduler. The first-RE latency is checked at the RE bus by a checker that
-the testbench binds into the mapper (``tb/rsm_first_re_check.sv``). It takes
-each start from the mapper's ``launch``, ends the count at the first valid
-beat 0 on ``re_valid``, and fails the run when a start passes 12 cycles with
-``re_ready`` high. The path is 11 cycles for every start: the lane's word
+scheduler. The first-RE latency is checked at the RE bus by a checker bound
+into the mapper (``tb/rsm_first_re_check.sv``). It takes each start from the
+mapper's ``launch`` and ends the count at the first valid beat 0 on
+``re_valid``. The sign-off's bench leaves it out, since that bench may not
+reach inside the design. The first-RE check (``make first_re``,
+``scripts/first_re_check.py``) builds the same testbench with the checker
+bound, in a build folder of its own for each revision, runs every run, and
+prints the worst count and the number of starts measured. It fails when a
+start passes 12 cycles with ``re_ready`` high, on a beat 0 with no start, on
+a start whose beat never comes, and when a run without stalls measures no
+start. The path is 11 cycles for every start of the base: the lane's word
 reads from cycle 1, its first beat taken in cycle 9 at the end of its
 warm-up, the mapper's beat register in cycle 10 and the RE output register
-in cycle 11. A netlist has no ``rsm_mapper`` to bind to, so netlist and mutant
-simulations run without the checker.
+in cycle 11. In the final revision ten starts of the ``final_traffic``
+case, which runs with random stalls, took 12 cycles (r33), at the limit;
+why those took one cycle more was not traced. Every other start took 11. The sign-off's RTL, netlist and mutant simulations run without the
+checker.
 
 The mutant check of the sign-off draws its own mutants from the RTL. A
 survivor that no input allowed by the interface can show is listed here with
@@ -679,8 +687,7 @@ between them, and every base case keeps its own run.
 Run                                                Final case covers
 =================================================  ================================================
 ``test=workload +then=final_workload``             patterns on all six cells while
-                                                   ``symbol_cycles`` and ``first_re_cycles`` are
-                                                   measured
+                                                   ``symbol_cycles`` is measured
 ``test=config +stall=random +then=final_traffic``  random patterns loaded between the subframes of
                                                    twelve timelines, a core reset in mid-traffic
                                                    that clears a fully reserving pattern

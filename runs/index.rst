@@ -69,6 +69,8 @@ r30b   b90c81c     detailed route      +8.1      0            0        3.0    \-
 r30b   b90c81c     whole sign-off      +8.1      0            0        3.0    \-        0    11,012    final: 28 pass, design open
 r32    0d898ec     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    base, one make signoff: as r27
 r32    0d898ec     whole sign-off      +7.7      0            0        2.9    \-        0    11,012    final, same make: r30b within 0.4 ps
+r33    00c1f88     first-RE check      \-        \-           \-       \-     \-        \-   \-        base 11, final 12 cycles; bad inputs fail
+r33    f96506e     CI test set         \-        \-           \-       \-     \-        \-   \-        design 14 of 14 on both levels
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -94,7 +96,11 @@ stopped, and the stage that passes), r26_clean_signoff.rst (``make
 signoff`` from a clean clone, both levels), r27_clean_rebuild.rst (the
 base rebuilt from nothing and signed off, the ECO's routing branch in r28,
 and the route stage by thread count in r29 to r31). r32_release_run.rst (one
-``make signoff`` of both levels from a clean clone of 0d898ec, release 1.0). r18 (final revision) is a clean
+``make signoff`` of both levels from a clean clone of 0d898ec, which was
+first named release 1.0 and did not sign off: both verdicts SIGNOFF OPEN on
+the design check's bench/inside item). r33_first_re_and_spread_checks.rst
+(the first-RE check and the spread check of ``make signoff``, each failing
+once on a bad input). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

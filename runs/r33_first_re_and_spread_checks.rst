@@ -1,0 +1,65 @@
+Run r33: the first-RE check, and the spread check in make signoff
+=================================================================
+
+r33 runs the two own checks that take the place of the sign-off bench's
+first-RE checker and of the silent pass over a clock stage that went on
+past a port register outside the spread, with the design, constraints and
+flow settings of r32 (commit 00c1f88 and after), and shows each failing
+once on a bad input.
+
+First-RE check
+--------------
+
+``make first_re`` (``scripts/first_re_check.py``) builds the sign-off's
+testbench with ``tb/rsm_first_re_check.sv`` bound into ``rsm_mapper``, in
+``build/first_re/rsm`` and ``build/first_re/rsm_final``, and runs every run
+of ``design.json`` and of ``design_final.json``. The checker counts from
+the mapper's ``launch`` (cycle 0) to the first cycle with beat 0 valid on
+``re_valid`` for each start that has ``re_ready`` high throughout, and
+prints one summary line at the end of the run, which the script reads. The
+runs that differ from the rest:
+
+==============================================  ======  ========  =====
+Run                                             Starts  Measured  Worst
+==============================================  ======  ========  =====
+base ``test=workload``                          1,236   1,236     11
+base ``test=config +stall=random``              389     8         11
+base ``test=window``                            8,345   8,345     11
+final ``test=workload +then=final_workload``    2,233   2,233     11
+final ``test=config +stall=random +then=...``   1,566   38        12
+==============================================  ======  ========  =====
+
+Every run passed, with no late start, no beat 0 without a start and no
+start left without its beat. Base: 11 cycles at most over 12,899 measured
+starts of 12 runs. Final revision: 12 cycles at most over 14,945 measured
+starts of 12 runs. The 12s are ten starts of the ``final_traffic`` case
+(a scratch copy of the checker that printed every count of 12 or more);
+why they take a cycle more than the rest was not traced. The script took
+24 s (base) and 27 s (final) at six jobs, building included.
+
+The check on bad inputs. Scratch copies of the sources with one or two more
+register slices (``rsm_re_out`` instances, which keep the ready and valid
+handshake) between the mapper and the RE bus failed as they should:
+
+===============================  =========  ===========================================
+Bad input                        Verdict    What failed
+===============================  =========  ===========================================
+final revision, one more slice   FAIL (1)   ``final_traffic`` run: worst 14, 12 starts
+                                            late
+base, one more slice             FAIL (1)   ``test=config +stall=random``: worst 13,
+                                            3 starts late
+base, two more slices            FAIL (1)   every run: worst 13 or 14, every start late
+===============================  =========  ===========================================
+
+With the checker missing from a run's log, or a run that does not pass its
+own bench, the script fails on that run as well (its summary-line and
+verdict reads); those two branches were not driven by a bad input here.
+
+Design check without the checker
+--------------------------------
+
+``signoff run --only lock,design,bench`` on both levels with the renewed
+locked limits: ``design`` passes 14 of 14 items and ``bench`` 16 of 16 on
+each, ``bench_symbol_cycles`` = 18. In the CI run of f96506e's test set
+(a clean clone, empty home directory), the base's coverage passed in 39 s
+and its mutants in 349 s, without the checker in the bench.

@@ -12,13 +12,16 @@ SRAM macros in an L-shaped outline.
 
 ## Targets
 
-Release 1.0 is commit 0d898ec. Both columns come from r32, one `make
-signoff` of that commit from a clean clone into an empty build folder,
-which built both revisions from nothing, signed each off, ran every own
-check and wrote and read back the views of both, in 4 hours 38 minutes
-(`runs/r32_release_run.rst`). The commits after 0d898ec change only
-documents, run records and the recorded sign-off figures that r32 wrote
-(`runs/signoff.csv`). The final revision `rsm_final` adds NR
+Release 1.0 is not named yet. It is the first commit whose one `make
+signoff` from a clean checkout gives SIGNOFF PASS for both levels with
+every own check passing. Commit 0d898ec was first named release 1.0 and
+did not sign off: r32 built it from a clean clone into an empty build
+folder, signed both levels off, ran every own check and wrote and read
+back the views of both, in 4 hours 38 minutes
+(`runs/r32_release_run.rst`), and both verdicts were SIGNOFF OPEN. Both
+columns come from r32 except the first-RE row, which comes from the
+first-RE check of r33 (`runs/r33_first_re_and_spread_checks.rst`); the
+design, constraints and flow settings are unchanged since r32. The final revision `rsm_final` adds NR
 coexistence reservation, built from `eco/final.patch` in the base's
 outline, pins and macro placement. Earlier runs are named where they
 showed the same figure or a different one: r21 and r27 built the same
@@ -30,13 +33,14 @@ the ECO's threshold swaps). Each figure's run is in `runs/index.rst`.
 | core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r32, as r21 and r27) | +7.7 ps, met at every corner by the route stage alone, the ECO finding nothing to repair (r32; r30b: +8.1); r26: +24.9 ps after the ECO's threshold swaps on a route at -34.3 ps (r23) |
 | hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r32, as r21 and r27) | met: +2.9 ps at FF, +21.9 ps at SS (r32; r30b: +3.0 at FF) |
 | slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r32, as r21; r17: 35 pins over, 360 ps) | none over; worst 287.1 ps at SS, 228.8 at TT, 221.6 at FF (r32, as r30b) |
-| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | sign-off passes; -18.6 to +30.1 ps at SS routed (r32, as r21) | sign-off passes; -21.8 to +15.4 ps at SS routed (r32; r30b: -21.9 to +15.3) |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | 392.1 ps mean, skew 111.3 routed (r32, as r21; r17: 388.4); three attempts made, open | 400.1 ps mean, skew 128.7 routed (r32; r30b: 128.4); open |
+| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | missed against the plan: -18.6 to +30.1 ps at SS routed (r32, as r21); sign-off passes | -21.8 to +15.4 ps at SS routed (r32; r30b: -21.9 to +15.3); sign-off passes |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | missed: 392.1 ps mean routed (r32, as r21; r17: 388.4); three attempts made | missed: 400.1 ps mean routed (r32) |
+| `clk_core` spread over the register tree at SS | 100 ps (plan) | missed: 111.3 ps routed (r32, as r21) | missed: 128.7 ps routed (r32; r30b: 128.4) |
 | register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r32, as r21; r17: 111.5 ps, 37 over) | 44.4 ps at the slowest, none over (r32; r30b: 44.3) |
 | IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r32, as r21) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r32, as r26 and r30b) |
 | DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r32) | pass: 0 DRC violations, 0 router violations, LVS (r32) |
 | throughput `symbol_cycles` | at most 18 | 18 (r32 bench) | 18 (r32 bench) |
-| latency `first_re_cycles` | at most 12 | 11 (r32 bench) | 11 (r32 bench) |
+| latency `first_re_cycles` | at most 12 | 11, over 12,899 starts of 12 runs (first-RE check, r33) | 12, over 14,945 starts of 12 runs (first-RE check, r33; ten starts of `final_traffic` at 12) |
 | die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r32) |
 | synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r32) | 66,307, -1.5% (r32) |
 | utilization over the L | 50% (base), near 54% (final) | 51.3% (r32) | 53.1% (r32) |
@@ -50,21 +54,27 @@ instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-Neither revision is signed off. Release 1.0 goes ahead without a sign-off
-pass, from the routed databases that r32 made. In r32 the whole sign-off
-passes 26 checks on the base and 27 on the final revision, among them
-slack (setup and hold in both modes at every corner), electrical, clocks,
-LVS, DRC, routing, IR drop, power, equivalence, gate-level simulation,
-coverage and mutants, and on the final revision `frozen` (outline, pins
-and pin order of the base floorplan). `lock` and `record` were not
-applicable there, since a clean clone has no locked folder beside it and
-`--record` writes the figures instead of comparing them. The one check
-left is `design`, on the `tool:` row below, which each level carries in
-`signoff/pending`, so both verdicts are SIGNOFF OPEN. `signoff run
---release` on r32's builds fails on that item alone, since a release allows
-no open row: 27 checks pass on the base and 28 on the final revision,
-`record` among them against the committed figures. Every own check passed
-on both levels.
+In r32 the whole sign-off passed 26 checks on the base and 27 on the final
+revision, among them slack (setup and hold in both modes at every corner),
+electrical, clocks, LVS, DRC, routing, IR drop, power, equivalence,
+gate-level simulation, coverage and mutants, and on the final revision
+`frozen` (outline, pins and pin order of the base floorplan). `lock` and
+`record` were not applicable there, since a clean clone has no locked
+folder beside it and `--record` writes the figures instead of comparing
+them. The one check that failed on both levels was `design`, on its
+`bench/inside` item: the locked goal `bench_first_re_cycles` asked the
+sign-off's bench for the first-RE count, which only the inside of the
+design shows, so the bench bound a checker into the mapper, which the
+design check forbids. That goal is no longer in the locked limits, the
+benches no longer name the checker, and `design` passes 14 of 14 items on
+both levels (r33). The 12-cycle bound stays a target of the
+specification, held by the first-RE check.
+
+`signoff/pending` lists the plan's three missed targets under keys of the
+project's own (no colon), which the sign-off prints and does not judge:
+`clk_core` insertion, the spread over the register tree and the base's
+port registers, with best figures, attempts, causes and what to try next.
+Their fix at the cause belongs with a later change of the clock stage.
 
 The ECO stage now passes. On r21 it edited where sign-off found nothing to
 mend, and its router stopped with DRT-1231 on untouched pins; it now routes
@@ -83,7 +93,7 @@ times its result once and does not edit again, so a slack that the new
 routes push below zero would be left to sign-off; r28's database was not
 signed off.
 
-Still open: `clk_core` insertion against the plan's budget; and the final
+Still open: the plan's three clock targets above; and the final
 revision's repair at global route, which from the same tree-stage figures
 lands on one of two results: -40.0 ps over 8 endpoints, on paths from the
 mapper's lanes into the codeword store whose launching clock arrives 141
@@ -123,20 +133,18 @@ sign-off: only `SIGNOFF PASS` from it is signed off. It also needs Yosys
 and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`.
 
-The sign-off's `design` check fails one item, `bench/inside`, on both
-levels, and it stays open in `signoff/pending` with a reason that starts
-with `tool:` (tried again on signoff 1.6d in r26 and before r32, still failing). The locked
-goal `bench_first_re_cycles` counts from the cycle in which the mapper takes
-a narrowband-symbol off its list, which no port shows, so the bench's
-checker (`tb/rsm_first_re_check.sv`) is bound into the mapper, and the
-design check forbids any bench reference inside the design. That checker is
-the check that stands in: every start of every run is held to 12 cycles.
+Targets of the specification that the sign-off does not measure are held
+by own checks that `make test` and `make signoff` run: the first-RE
+latency (`scripts/first_re_check.py`), cell count and Vt share, floorplan,
+port registers, scan shift, the four-state reset simulation and the final
+revision's macros against the base floorplan.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: model self-check and case regeneration, the four-state reset simulation, lock, design, bench, coverage and mutant checks, the flow to placed timing, the early sign-off on the placed database, the floorplan check and the port register check on the synthesized netlist |
+| `make test` | the CI set: model self-check and case regeneration, the four-state reset simulation, the first-RE check of both revisions; for the base, lock, design, bench, coverage and mutant checks, the flow to placed timing, the early sign-off on the placed database, the floorplan check and the port register check on the synthesized netlist; for the final revision, lock, design, bench, coverage and mutant checks, synthesis and the early sign-off on the synthesized netlist |
+| `make first_re` | the first-RE check: the testbench with `tb/rsm_first_re_check.sv` bound into the mapper, every run of each revision in `build/first_re/`; prints the worst count and the starts measured, and fails above 12 cycles, on a beat 0 with no start, on a start whose beat never comes and on a run without stalls that measures no start |
 | `make sim` | builds the testbench with Verilator and runs every run of `design.json` |
 | `make cases` | runs the reference model's self-check and regenerates `tests/cases/` and the final revision's `tests/cases_final/` |
 | `make xcheck` | the four-state reset simulation in Icarus |
@@ -146,7 +154,7 @@ the check that stands in: every start of every run is held to 12 cycles.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side; r32 took 4 hours 38 minutes on a 15-core machine: 2 hours 9 minutes for the base to the GDS, 1 hour 56 minutes for the final revision, and 33 minutes for the two sign-offs, own checks and views side by side; detailed routing needs about 30 GB |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side, the first-RE check of both, and the check that each clock stage left no port register outside the spread (the stages go on past such a register so that one run lists every miss; the make then fails and names the check); r32 took 4 hours 38 minutes on a 15-core machine: 2 hours 9 minutes for the base to the GDS, 1 hour 56 minutes for the final revision, and 33 minutes for the two sign-offs, own checks and views side by side; detailed routing needs about 30 GB |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

@@ -63,3 +63,27 @@ locked limits: ``design`` passes 14 of 14 items and ``bench`` 16 of 16 on
 each, ``bench_symbol_cycles`` = 18. In the CI run of f96506e's test set
 (a clean clone, empty home directory), the base's coverage passed in 39 s
 and its mutants in 349 s, without the checker in the bench.
+
+Spread check in make signoff
+----------------------------
+
+``make signoff`` builds both revisions with ``CONTINUE_ON_SPREAD=1``, so
+that a clock stage with a port register outside the spread writes
+``cts_failed.odb`` and the run goes on to list every other miss. The clock
+stage (``flow/cts.tcl``) now also writes every such register and their
+count to ``reports/port_spread.txt``, and at its end ``make signoff`` runs
+``make spread_check`` on each level's build folder, fails when the file is
+missing, has no count line or counts any register, and names the check
+and level in its last line (``make signoff: FAIL; port-register spread at
+the clock stage (rsm);``).
+
+The bad input: the base placed again from r32's synthesized netlist and
+stitched, in a scratch build folder, and the clock stage run with ``PORT_SPREAD=5
+CONTINUE_ON_SPREAD=1``. The stage returned 0 and wrote ``cts.odb`` and
+``cts_failed.odb``, with 194 port registers outside 5 ps (for example
+``u_re_out.re_data[14]_reg`` at +7.0 ps at SS). ``make spread_check`` on
+that folder printed the first 20 and the count and exited with an error.
+On r32's build folders, whose clock stage predates the file, it failed on
+the missing file; on a file with no count line it failed as well. The
+failure line of ``make signoff`` itself was not driven by a bad input here,
+since that takes a whole run; it prints from the same exit status.

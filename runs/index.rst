@@ -70,7 +70,7 @@ r30b   b90c81c     whole sign-off      +8.1      0            0        3.0    \-
 r32    0d898ec     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    base, one make signoff: as r27
 r32    0d898ec     whole sign-off      +7.7      0            0        2.9    \-        0    11,012    final, same make: r30b within 0.4 ps
 r33    00c1f88     first-RE check      \-        \-           \-       \-     \-        \-   \-        base 11, final 12 cycles; bad inputs fail
-r33    f96506e     CI test set         \-        \-           \-       \-     \-        \-   \-        design 14 of 14 on both levels
+r33    b076aed     CI test set         \-        \-           \-       \-     \-        \-   \-        final revision in CI; 15 min 27 s
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working

@@ -60,9 +60,22 @@ Design check without the checker
 
 ``signoff run --only lock,design,bench`` on both levels with the renewed
 locked limits: ``design`` passes 14 of 14 items and ``bench`` 16 of 16 on
-each, ``bench_symbol_cycles`` = 18. In the CI run of f96506e's test set
-(a clean clone, empty home directory), the base's coverage passed in 39 s
-and its mutants in 349 s, without the checker in the bench.
+each, ``bench_symbol_cycles`` = 18. CI's test set in clean clones with an
+empty home directory, without the checker in the sign-off's bench:
+
+=========  ==========  =============================  ==============================
+Commit     Time        base coverage, mutants          final coverage, mutants
+=========  ==========  =============================  ==============================
+f96506e    12 min 45   pass 39 s, pass 349 s          not in the set then
+b076aed    15 min 27   pass 40 s, pass 394 s          pass 63 s, pass 579 s
+=========  ==========  =============================  ==============================
+
+b076aed's run shared the machine with the start of r34's ``make signoff``.
+Both sets passed every step, among them the first-RE check of both
+revisions and, from f96506e on, the final revision's lock, design and
+bench checks and the early sign-off on its synthesized netlist (sdc,
+constrained and exceptions pass; ``lock`` not applicable without a locked
+folder beside the clone).
 
 Spread check in make signoff
 ----------------------------

@@ -269,9 +269,14 @@ a start whose beat never comes, and when a run without stalls measures no
 start. The path is 11 cycles for every start of the base: the lane's word
 reads from cycle 1, its first beat taken in cycle 9 at the end of its
 warm-up, the mapper's beat register in cycle 10 and the RE output register
-in cycle 11. In the final revision ten starts of the ``final_traffic``
-case, which runs with random stalls, took 12 cycles (r33), at the limit;
-why those took one cycle more was not traced. Every other start took 11. The sign-off's RTL, netlist and mutant simulations run without the
+in cycle 11. A one-cycle stall just before cycle 0 leaves the previous
+narrowband-symbol's beat in the skid register, and the new start's beat 0
+then comes one cycle later, at 12. In r33 ten starts of the final
+revision's ``final_traffic`` case (random stalls) took 12 cycles, each
+after a stall in cycle -1, and a probe outside the bench with periodic
+stalls of one to five cycles took the base to 12 after one-cycle stalls
+and never beyond, over 27,621 measured starts; why longer stalls do not
+add more was not traced in the RTL. The sign-off's RTL, netlist and mutant simulations run without the
 checker.
 
 The mutant check of the sign-off draws its own mutants from the RTL. A

@@ -32,9 +32,23 @@ final ``test=config +stall=random +then=...``   1,566   38        12
 Every run passed, with no late start, no beat 0 without a start and no
 start left without its beat. Base: 11 cycles at most over 12,899 measured
 starts of 12 runs. Final revision: 12 cycles at most over 14,945 measured
-starts of 12 runs. The 12s are ten starts of the ``final_traffic`` case
-(a scratch copy of the checker that printed every count of 12 or more);
-why they take a cycle more than the rest was not traced. The script took
+starts of 12 runs. The 12s are ten starts of the ``final_traffic`` case,
+found by a scratch copy of the checker that printed every count of 12 or
+more with the 16 cycles before it. In each, ``re_ready`` was low for one
+cycle just before the start (cycle -1) while the previous
+narrowband-symbol was still on the bus: its beat stayed in the RE output's
+skid register, the bus then ran one cycle behind the mapper until that
+symbol ended, and the new start's beat 0 left at cycle 12.
+
+A probe outside the bench (a scratch testbench with a periodic stall
+pattern, ``re_ready`` low for k cycles every P cycles) ran the base's
+``test=workload`` and ``test=window`` cases with k from 1 to 5 and P from
+23 to 53, 12 runs and 27,621 measured starts. Worst 12, only with k = 1
+(P = 37); with k of 2 and more every measured start took 11. Why a
+longer stall adds nothing was not traced in the RTL (a stall of two
+cycles fills the skid register and takes ``beat_ready`` low, which may
+hold the launch). The committed bench has no such pattern, since it holds twelve runs
+at most; so the base's bench itself shows no 12. The script took
 24 s (base) and 27 s (final) at six jobs, building included.
 
 The check on bad inputs. Scratch copies of the sources with one or two more

@@ -40,7 +40,7 @@ the ECO's threshold swaps). Each figure's run is in `runs/index.rst`.
 | IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r32, as r21) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r32, as r26 and r30b) |
 | DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r32) | pass: 0 DRC violations, 0 router violations, LVS (r32) |
 | throughput `symbol_cycles` | at most 18 | 18 (r32 bench) | 18 (r32 bench) |
-| latency `first_re_cycles` | at most 12 | 11, over 12,899 starts of 12 runs (first-RE check, r33) | 12, over 14,945 starts of 12 runs (first-RE check, r33; ten starts of `final_traffic` at 12) |
+| latency `first_re_cycles` | at most 12 | 11, over 12,899 starts of 12 runs (first-RE check, r33) | 12, over 14,945 starts of 12 runs (first-RE check, r33; ten starts of `final_traffic` at 12, each after a one-cycle stall just before its start) |
 | die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r32) |
 | synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r32) | 66,307, -1.5% (r32) |
 | utilization over the L | 50% (base), near 54% (final) | 51.3% (r32) | 53.1% (r32) |

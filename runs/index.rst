@@ -71,6 +71,8 @@ r32    0d898ec     whole sign-off      +20.0     0            0        4.3    \-
 r32    0d898ec     whole sign-off      +7.7      0            0        2.9    \-        0    11,012    final, same make: r30b within 0.4 ps
 r33    00c1f88     first-RE check      \-        \-           \-       \-     \-        \-   \-        base 11, final 12 cycles; bad inputs fail
 r33    b076aed     CI test set         \-        \-           \-       \-     \-        \-   \-        final revision in CI; 15 min 27 s
+r34    b076aed     whole sign-off      +20.0     0            0        4.3    \-        0    10,574    base, one make signoff: PASS, as r32
+r34    b076aed     whole sign-off      +25.5     0            0        3.6    \-        0    11,012    final: -40.0 branch, 87 swaps; PASS
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -100,7 +102,8 @@ and the route stage by thread count in r29 to r31). r32_release_run.rst (one
 first named release 1.0 and did not sign off: both verdicts SIGNOFF OPEN on
 the design check's bench/inside item). r33_first_re_and_spread_checks.rst
 (the first-RE check and the spread check of ``make signoff``, each failing
-once on a bad input). r18 (final revision) is a clean
+once on a bad input). r34_release_run.rst (one ``make signoff`` of both
+levels from a clean clone of b076aed, SIGNOFF PASS on both, release 1.0). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

@@ -8,67 +8,75 @@ codeword, scrambles and modulates it, and hands resource elements to the
 precoder and IFFT neighbor. It is a flat ASAP7 block at 983.04 MHz with 11
 SRAM macros in an L-shaped outline.
 
-![routed base, r32](runs/route.png)
+![routed base, r34](runs/route.png)
 
 ## Targets
 
-Release 1.0 is not named yet. It is the first commit whose one `make
-signoff` from a clean checkout gives SIGNOFF PASS for both levels with
-every own check passing. Commit 0d898ec was first named release 1.0 and
-did not sign off: r32 built it from a clean clone into an empty build
-folder, signed both levels off, ran every own check and wrote and read
-back the views of both, in 4 hours 38 minutes
-(`runs/r32_release_run.rst`), and both verdicts were SIGNOFF OPEN. Both
-columns come from r32 except the first-RE row, which comes from the
-first-RE check of r33 (`runs/r33_first_re_and_spread_checks.rst`); the
-design, constraints and flow settings are unchanged since r32. The final revision `rsm_final` adds NR
+Release 1.0 is commit b076aed. Both columns come from r34, one `make
+signoff` of that commit from a clean clone into an empty build folder,
+which built both revisions from nothing, signed each off, ran every own
+check and wrote and read back the views of both, in 5 hours 13 minutes
+(`runs/r34_release_run.rst`). Both verdicts are SIGNOFF PASS, and
+`signoff run --release` passed on both of r34's builds. The commits after
+b076aed change only documents, run records and the recorded sign-off
+figures that r34 wrote (`runs/signoff.csv`). The first-RE row comes from
+the first-RE check, in r33 and again in r34
+(`runs/r33_first_re_and_spread_checks.rst`). Commit 0d898ec was first
+named release 1.0 and did not sign off: r32 built it the same way, and
+both verdicts were SIGNOFF OPEN on the design check (`runs/r32_release_run.rst`).
+
+The final revision `rsm_final` adds NR
 coexistence reservation, built from `eco/final.patch` in the base's
-outline, pins and macro placement. Earlier runs are named where they
-showed the same figure or a different one: r21 and r27 built the same
-base, r30b and r26 the final revision (r26 on another route, closed by
-the ECO's threshold swaps). Each figure's run is in `runs/index.rst`.
+outline, pins and macro placement. In r34 its repair at global route took
+the branch at -40.0 ps, and the ECO's threshold swaps closed it; the views
+handed over are r34's. Earlier runs are named where they
+showed the same figure or a different one: r21, r27 and r32 built the same
+base, r26 the final revision on the same branch as r34, r30b and r32 on
+the other (+8.8 ps at global route, met without the ECO). Each figure's
+run is in `runs/index.rst`.
 
 | Target | Specification | Base `rsm` | Final `rsm_final` |
 |---|---|---|---|
-| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r32, as r21 and r27) | +7.7 ps, met at every corner by the route stage alone, the ECO finding nothing to repair (r32; r30b: +8.1); r26: +24.9 ps after the ECO's threshold swaps on a route at -34.3 ps (r23) |
-| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +17.6 ps at SS (r32, as r21 and r27) | met: +2.9 ps at FF, +21.9 ps at SS (r32; r30b: +3.0 at FF) |
-| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r32, as r21; r17: 35 pins over, 360 ps) | none over; worst 287.1 ps at SS, 228.8 at TT, 221.6 at FF (r32, as r30b) |
-| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | missed against the plan: -18.6 to +30.1 ps at SS routed (r32, as r21); sign-off passes | -21.8 to +15.4 ps at SS routed (r32; r30b: -21.9 to +15.3); sign-off passes |
-| `clk_core` insertion at SS | 300 ps (plan's budget) | missed: 392.1 ps mean routed (r32, as r21; r17: 388.4); three attempts made | missed: 400.1 ps mean routed (r32) |
-| `clk_core` spread over the register tree at SS | 100 ps (plan) | missed: 111.3 ps routed (r32, as r21) | missed: 128.7 ps routed (r32; r30b: 128.4) |
-| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r32, as r21; r17: 111.5 ps, 37 over) | 44.4 ps at the slowest, none over (r32; r30b: 44.3) |
-| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r32, as r21) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r32, as r26 and r30b) |
-| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r32) | pass: 0 DRC violations, 0 router violations, LVS (r32) |
-| throughput `symbol_cycles` | at most 18 | 18 (r32 bench) | 18 (r32 bench) |
-| latency `first_re_cycles` | at most 12 | 11, over 12,899 starts of 12 runs (first-RE check, r33) | 12, over 14,945 starts of 12 runs (first-RE check, r33; ten starts of `final_traffic` at 12, each after a one-cycle stall just before its start) |
-| die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r32) |
-| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r32) | 66,307, -1.5% (r32) |
-| utilization over the L | 50% (base), near 54% (final) | 51.3% (r32) | 53.1% (r32) |
-| SLVT share | at most 32% | 4.3% on the final netlist (r32) | 4.4% on the final netlist (r32; r26 after its swaps: 4.5%) |
-| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17); pass (r32) | pass (r32) |
-| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17); pass (r32) | pass (r32) |
-| scan | 16 chains shift | all 16 chains shift on the final netlist (r32) | all 16 chains shift on the final netlist (r32) |
+| core clock, `func` at SS, routed, extracted | 983.04 MHz, setup met | +20.0 ps, met at every corner (r34, as r32, r21 and r27) | +25.5 ps, met at every corner after the ECO moved 87 cells to a faster flavour on a route at -36.0 ps (r34; r26: +24.9 on the same branch); r32: +7.7 ps on the other branch, by the route stage alone |
+| hold, `func` and `shift` | met at every corner | met: +4.3 ps at FF, +20.2 ps at SS (r34, as r32, r21 and r27; the flow's own timing, with both modes at once, reads +17.6 at SS) | met: +3.6 ps at FF, +22.0 ps at SS (r34; r32: +2.9 at FF) |
+| slew | Liberty's and the SDC's limits | none over; worst 300.7 ps at SS, 222.5 at TT (r34, as r32 and r21; r17: 35 pins over, 360 ps) | none over; worst 290.8 ps at SS, 232.8 at TT, 207.1 at FF (r34; r32: 287.1 at SS) |
+| port registers around the mean clock arrival | sign-off: 5% of the period (50.9 ps); plan: 30 ps | missed against the plan: -18.6 to +30.1 ps at SS routed (r34, as r32 and r21); sign-off passes | -22.1 to +16.2 ps at SS routed (r34; r32: -21.8 to +15.4); sign-off passes |
+| `clk_core` insertion at SS | 300 ps (plan's budget) | missed: 392.1 ps mean routed (r34, as r32 and r21; r17: 388.4); three attempts made | missed: 399.7 ps mean routed (r34; r32: 400.1) |
+| `clk_core` spread over the register tree at SS | 100 ps (plan) | missed: 111.3 ps routed (r34, as r32 and r21) | missed: 125.8 ps routed (r34; r32: 128.7) |
+| register clock-pin slew at TT | at most 60 ps | 52.4 ps, none over (r34, as r32 and r21; r17: 111.5 ps, 37 over) | 43.1 ps at the slowest, none over (r34; r32: 44.4) |
+| IR drop | at most 3% (block: 1.5%) | 1.15%, 8.05 mV on VSS, at 69.9 mW on the workload at TT (r34, as r32 and r21) | 1.27%, 8.92 mV on VSS, at 71.0 mW (r34, as r32 and r26) |
+| DRC, LVS, routing | clean | pass: 0 DRC violations, 0 router violations, LVS (r34) | pass: 0 DRC violations, 0 router violations, LVS (r34) |
+| throughput `symbol_cycles` | at most 18 | 18 (r34 bench) | 18 (r34 bench) |
+| latency `first_re_cycles` | at most 12 | 11, over 12,899 starts of 12 runs (first-RE check, r33 and r34) | 12, over 14,945 starts of 12 runs (first-RE check, r33 and r34; ten starts of `final_traffic` at 12, each after a one-cycle stall just before its start) |
+| die area | at most 36,450 um2 | 36,450 (270 x 135 um L) | same outline and pins (sign-off `frozen`, r34) |
+| synthesized cells | planned 63,300 (base), 67,300 (final); specification's estimate about 47,000 | 63,590, +0.5% (r34) | 66,307, -1.5% (r34) |
+| utilization over the L | 50% (base), near 54% (final) | 51.3% (r34) | 53.1% (r34) |
+| SLVT share | at most 32% | 4.3% on the final netlist (r34) | 4.5% on the final netlist, after the ECO's swaps (r34; r32 without them: 4.4%) |
+| mutants | 26 of 30, 14 of 20 in control | 90%, 85% in control (r17); pass (r34) | pass (r34) |
+| coverage | 90% of lines and branches | 99.1% lines, 98.8% branches (r17); pass (r34) | pass (r34) |
+| scan | 16 chains shift | all 16 chains shift on the final netlist (r34) | all 16 chains shift on the final netlist (r34) |
 
 The planned size replaces the specification's estimate of about 47,000
 instances, which the design at its smallest window exceeds by a third (see
 the plan, Size). The locked cell limit is a ceiling for the sign-off size
 check and does not restate the count.
 
-In r32 the whole sign-off passed 26 checks on the base and 27 on the final
-revision, among them slack (setup and hold in both modes at every corner),
-electrical, clocks, LVS, DRC, routing, IR drop, power, equivalence,
-gate-level simulation, coverage and mutants, and on the final revision
-`frozen` (outline, pins and pin order of the base floorplan). `lock` and
-`record` were not applicable there, since a clean clone has no locked
-folder beside it and `--record` writes the figures instead of comparing
-them. The one check that failed on both levels was `design`, on its
+In r34 the whole sign-off passes 28 checks on the base and 29 on the final
+revision, among them lock, design, slack (setup and hold in both modes at
+every corner), electrical, clocks, LVS, DRC, routing, IR drop, power,
+equivalence, gate-level simulation, coverage and mutants, and on the final
+revision `frozen` (outline, pins and pin order of the base floorplan); the
+rest have nothing to judge, and `record` wrote the figures. Every own
+check passed on both levels.
+
+In r32 the one check that failed on both levels was `design`, on its
 `bench/inside` item: the locked goal `bench_first_re_cycles` asked the
 sign-off's bench for the first-RE count, which only the inside of the
 design shows, so the bench bound a checker into the mapper, which the
 design check forbids. That goal is no longer in the locked limits, the
 benches no longer name the checker, and `design` passes 14 of 14 items on
-both levels (r33). The 12-cycle bound stays a target of the
-specification, held by the first-RE check.
+both levels. The 12-cycle bound stays a target of the specification, held
+by the first-RE check.
 
 `signoff/pending` lists the plan's three missed targets under keys of the
 project's own (no colon), which the sign-off prints and does not judge:
@@ -81,9 +89,9 @@ mend, and its router stopped with DRT-1231 on untouched pins; it now routes
 the whole design again from its guides after any new cell, and its
 triggers follow sign-off (2 ps on setup and hold, register clock pins
 measured at TT), so on the base it finds nothing to repair. On the final
-revision's -34.3 ps route of r23 it moved 87 cells to a faster flavour,
-which needs no new wire, and on the routes of r30b and r32 it found
-nothing to repair (`runs/r24_eco_reroute.rst`,
+revision's -34.3 ps route of r23 and the -36.0 ps route of r34 it moved
+87 cells to a faster flavour, which needs no new wire, and on the routes
+of r30b and r32 it found nothing to repair (`runs/r24_eco_reroute.rst`,
 `runs/r23_final_routed.rst`). Its routing
 branch ran through in r28: with its triggers widened so that it had to add
 a hold buffer and a clock buffer on r27's routed base, it routed all
@@ -98,24 +106,28 @@ revision's repair at global route, which from the same tree-stage figures
 lands on one of two results: -40.0 ps over 8 endpoints, on paths from the
 mapper's lanes into the codeword store whose launching clock arrives 141
 ps after the capturing one (r23 at 12 threads, r30 and r31 at three), or
-+8.8 ps (r22 at three threads, r30b and r32 at 12). It repeats at a given thread
-count on one machine and database, and flips with the count and between
-machines; the logs part in the first hold repair. r26's final revision
-comes from the -40.0 ps route, which the ECO's threshold swaps closed, and
-r30b's from the +8.8 ps route, which met without them, so a run of `make
-signoff` elsewhere may take either way (`runs/r27_clean_rebuild.rst`). The
++8.8 ps (r22 at three threads, r30b and r32 at 12). It flips with the
+thread count and between machines, and r34 took -40.0 ps at 12 threads
+from the same tree-stage database on the machine where r32 took +8.8 ps
+at 12, while a sign-off run shared the machine; so the branch does not
+follow from the thread count and machine alone, and its cause, which the
+logs place in the first hold repair, was not found. r26's and r34's final
+revisions come from the -40.0 ps route, which the ECO's threshold swaps
+closed, and r30b's and r32's from the +8.8 ps route, which met without
+them, so a run of `make signoff` may take either way
+(`runs/r27_clean_rebuild.rst`, `runs/r34_release_run.rst`). The
 base lands on the same figures at every count and machine tried. From the
 same global route (the same DEF and guides), the final revision's detailed
 route at 12 threads parted between r30b and r32 in its first iteration and
-ended 0.4 ps apart in setup; the base's repeated byte for byte in r27 and
-r32.
+ended 0.4 ps apart in setup; the base's repeated byte for byte in r27, r32
+and r34.
 
 Each lane carries eight buffers that drive nothing (32 of the 63,590
 synthesized cells): synthesis put them on the nets `rd_word_hold` and
 `requests_hold`, which the RTL marks keep so that only a multiplexer
 follows the late read grant, but no cell of the netlist reads those two
 nets. How the logic behind the grant was mapped instead was not
-examined. They were found in the SPEF read-back of r27, r30b and r32
+examined. They were found in the SPEF read-back of r27, r30b, r32 and r34
 (drivers without parasitics) and are left in both revisions,
 whose RTL is frozen.
 
@@ -154,7 +166,7 @@ revision's macros against the base floorplan.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side, the first-RE check of both, and the check that each clock stage left no port register outside the spread (the stages go on past such a register so that one run lists every miss; the make then fails and names the check); r32 took 4 hours 38 minutes on a 15-core machine: 2 hours 9 minutes for the base to the GDS, 1 hour 56 minutes for the final revision, and 33 minutes for the two sign-offs, own checks and views side by side; detailed routing needs about 30 GB |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side, the first-RE check of both, and the check that each clock stage left no port register outside the spread (the stages go on past such a register so that one run lists every miss; the make then fails and names the check); r34 took 5 hours 13 minutes on a 15-core machine that it shared for part of the time: 2 hours 15 minutes for the base to the GDS, 2 hours 16 minutes for the final revision, and 42 minutes for the two sign-offs, own checks and views side by side (r32, alone on the machine: 4 hours 38 minutes); detailed routing needs about 30 GB |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

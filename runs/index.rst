@@ -79,6 +79,8 @@ r36    5a96f98 *   global route        +18.5     0            0        9.9    0 
 r36    b8a15a0 *   global route        +15.3     0            0        7.3    0         \-   \-        final twice, same DEF; ports to +24.0
 r36    b0550b6     global route        +18.5     0            0        9.8    0         \-   \-        base, committed stage: spread 72.8 ps
 r37    5a96f98 *   detailed route      +23.6     0            0        2.3    \-        1    \-        base: 293.6 ps, spread 89.4; 1 M2 marker
+r38    79ece8a     whole sign-off      +26.7     0            0        4.5    \-        0    10,696    base, make signoff build: PASS, 293.3 ps
+r38    79ece8a     detailed route      +22.4     0            0        -2.6   \-        0    \-        final: 314.5 ps, spread 76.5; stopped in ECO
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -113,7 +115,10 @@ levels from a clean clone of b076aed, SIGNOFF PASS on both, release 1.0).
 r35_clock_tree_attempts.rst (the core clock tree rebuilt, every attempt at
 the tree stage on r34's placements), r36_clock_tree_global_route.rst (the
 rebuilt tree at global route, the final revision twice), r37_base_routed.rst
-(the rebuilt tree's base routed in detail, its ECO and clock figures). r18 (final revision) is a clean
+(the rebuilt tree's base routed in detail, its ECO and clock figures).
+r38_release_run.rst (``make signoff`` of 79ece8a from a clean clone: the
+base built and signed off, the final revision routed, the make stopped in
+the final revision's ECO reroute). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

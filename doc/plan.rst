@@ -486,9 +486,13 @@ from the tree builder's estimate and not from the structure.
 
 Routed and extracted, the base of attempt 7 reads 293.6 ps of insertion and
 89.4 ps of spread at SS, with every port register within 16.2 ps of the
-mean (r37). Routing moved the mean by -3.6 ps from the tree stage and the
-spread by +22.7 ps, most of it from the clock leaf repair at global route.
-The final revision has not been routed in detail with this tree.
+mean (r37, with the route stage before the leaf-repair change). With the
+committed route stage, r38 read 293.3 ps, 73.3 ps and -15.2 to +17.7 ps on
+the base, and 314.5 ps, 76.5 ps and -12.3 to +22.0 ps on the final
+revision; at FF the port registers stayed within 11.0 ps. Routing moved the
+mean by -3.9 ps (base) and -5.5 ps (final revision) from the tree stage,
+and the spread by +6.6 and +16.9 ps. The final revision misses the 300 ps
+mean by 14.5 ps, its tree stage's overshoot less what routing took off.
 
 Release 1.0's tree (r34) differed in three ways. The gates kept their
 ``ICGx1`` (LVT) cell and were not cloned, and the tree's root buffer stood

@@ -123,7 +123,7 @@ PASS on both levels, the final revision at +6.9 ps setup at SS and +3.0 ps
 hold at FF, with `clk_core` at 400.0 ps insertion and 129.0 ps spread at
 SS; that run has no record in `runs/`. Release 1.0's final revision thus
 signs off between +6.9 and +25.5 ps of setup, depending on the branch. The
-rebuilt tree of release 1.1 did not show the branch (r36). The
+rebuilt tree did not show the branch (r36, r38). The
 base lands on the same figures at every count and machine tried. From the
 same global route (the same DEF and guides), the final revision's detailed
 route at 12 threads parted between r30b and r32 in its first iteration and
@@ -152,41 +152,63 @@ targets (the plan, Clock trees; review rows K1 to K8). Every `clk_core`
 gate takes the `ICGx4` (SLVT) cell and each gate with more than 40
 registers is cloned (133 clones), a `BUFx16f` buffers the clock beside its
 pin, SRAM clock buffers stay off the trunk, and the route stage's clock
-leaf repair leaves gates on their net. The RTL is unchanged. On release
-1.0's placements:
+leaf repair leaves gates on their net. The RTL is unchanged. r38 is a
+`make signoff` of 79ece8a from a clean clone into an empty build folder;
+it built the base to its GDS and routed the final revision, and was
+stopped in the final revision's ECO stage (below), so it made no release.
 
-| Figure (at SS unless named) | r34 base | new base | r34 final | new final |
+| Figure (at SS unless named) | r34 base | r38 base | r34 final | r38 final |
 |---|---|---|---|---|
-| `clk_core` mean insertion, tree stage | 418.8 ps | 297.2 ps (r35) | 417.2 ps | 320.0 ps (r35) |
-| spread, tree stage | 124.2 ps | 66.7 ps (r35) | 128.0 ps | 59.6 ps (r35) |
-| mean insertion, global route | | 297.7 ps (r36 e) | | 320.7 ps (r36) |
-| spread, global route | | 72.8 ps (r36 e) | | 83.1 ps (r36) |
-| port registers, global route | | -4.9 to +10.7 ps (r36 e) | | -15.3 to +24.0 ps (r36) |
-| setup WNS after repair, global route | +18.1 ps | +18.5 ps (r36) | -40.0 ps | +15.3 ps (r36) |
-| mean insertion, routed | 392.1 ps | 293.6 ps (r37) | 399.7 ps | not routed |
-| spread, routed | 111.3 ps | 89.4 ps (r37) | 125.8 ps | not routed |
-| port registers, routed | -18.6 to +30.1 ps | -15.2 to +16.2 ps (r37) | -22.1 to +16.2 ps | not routed |
-| register clock-pin slew at TT, routed | 52.4 ps | 40.6 ps (r37) | 43.1 ps | not routed |
-| clock network power, workload at TT, routed | 9.88 mW | 10.34 mW (r37) | 10.42 mW | not routed |
-| clock buffers (delay buffers), gates, tree stage | 2,009 (72), 197 | 2,096 (48), 330 (r35) | 2,067 (64), 197 | 2,142 (43), 330 (r35) |
-| most levels from pin to register, tree stage | 15 | 11 (r35) | 15 | 12 (r35) |
+| `clk_core` mean insertion, tree stage | 418.8 ps | 297.2 ps | 417.2 ps | 320.0 ps |
+| spread, tree stage | 124.2 ps | 66.7 ps | 128.0 ps | 59.6 ps |
+| setup WNS after repair, global route | +18.1 ps | +18.5 ps | -40.0 ps | +15.3 ps |
+| `clk_core` mean insertion, routed | 392.1 ps | 293.3 ps | 399.7 ps | 314.5 ps |
+| spread, routed | 111.3 ps | 73.3 ps | 125.8 ps | 76.5 ps |
+| port registers, routed | -18.6 to +30.1 ps | -15.2 to +17.7 ps | -22.1 to +16.2 ps | -12.3 to +22.0 ps |
+| setup WNS, routed, before the ECO | +20.0 ps | +26.7 ps | -36.0 ps | +22.4 ps |
+| hold WNS at FF, routed, before the ECO | +4.3 ps | +4.5 ps | +3.6 ps | -2.6 ps |
+| sign-off | PASS (r34) | PASS, 29 checks (r38's build) | PASS (r34) | not run |
+| register clock-pin slew at TT | 52.4 ps | 43.3 ps | 43.1 ps | not signed off |
+| clock network power, workload at TT | 9.88 mW | 10.33 mW | 10.42 mW | not signed off |
+| SLVT share of the final netlist | 4.3% | 4.7% | 4.5% | not made |
+| clock buffers (delay buffers), gates, tree stage | 2,009 (72), 197 | 2,096 (48), 330 | 2,067 (64), 197 | 2,142 (43), 330 |
+| most levels from pin to register, tree stage | 15 | 11 | 15 | 12 |
 
 Tree-stage and global-route figures use placement estimates
 (`scripts/clock_skew.tcl`, `CLOCK_PARASITICS=estimated`); routed ones are
-extracted. The routed base of r37 meets the plan's three clock targets, but
-its detailed route left one M2 spacing marker at the inner corner of the L,
-so its route stage failed, and the ECO and the whole sign-off did not run
-on it; the sign-off's power and clocks checks passed on it. The final
-revision's global route gave the same report, guides and DEF in two runs
-from one tree-stage database at 12 threads, and the -40.0 ps branch of
-release 1.0 did not appear (`runs/r35_clock_tree_attempts.rst`,
-`runs/r36_clock_tree_global_route.rst`, `runs/r37_base_routed.rst`).
+extracted. The r38 figures equal r35's and r36's where those ran the same
+stage: r38's tree-stage databases equal r35 attempt 7's byte for byte, and
+its global route reports equal r36's, so the final revision has now routed
+globally three times from one tree-stage database with one result, and
+release 1.0's -40.0 ps branch did not appear. Both revisions routed in
+detail with 0 markers (r37's marker at the notch did not come back). The
+base, signed off from r38's build by a sign-off run of its own, meets the
+plan's three clock targets; the final revision meets the spread and the
+port registers and misses the 300 ps mean by 14.5 ps, as its tree stage
+did (`runs/r35_clock_tree_attempts.rst`,
+`runs/r36_clock_tree_global_route.rst`, `runs/r38_release_run.rst`).
 
-No `make signoff` of these commits has been run, so release 1.1 is not
+The final revision's route ended with two hold misses at FF (-2.6 ps on
+`scan_in`, -1.1 ps on `sram_in`). The ECO stage mends them with two hold
+buffers and then routes the whole design again from its guides, which
+would have taken r38 to about seven hours; the make was stopped there, so
+its sign-off of both levels, own checks and views did not run and nothing
+was recorded. Before the next `make signoff`, either the route stage must
+keep hold margin for what detailed routing takes (about 12 ps here) or the
+ECO must route only the nets that it touched.
+
+Against release 1.0 on the base, every row of the targets table is met,
+and setup, slew, port registers, insertion, spread, clock-pin slew and IR
+drop are better; two figures moved against their limits beyond the
+records' run-to-run spread: the SLVT share (4.3% to 4.7%, the SLVT gates;
+limit 32%) and hold at SS (+20.2 to +17.7 ps, while hold at FF, the worst
+corner, rose from +4.3 to +4.5 ps). Release 1.1 ships only if no row is
+worse, so the SLVT share row stands against it as built.
+
+No `make signoff` of these commits has completed, so release 1.1 is not
 made, release 1.0 stands, and the table above (Targets) is release 1.0's.
-`make signoff` of the current commit builds the new tree. Release 1.0 is
-rebuilt by `make signoff` of its commit b076aed (or of 3e7da6c, which adds
-only documents), as r34 did.
+Release 1.0 is rebuilt by `make signoff` of its commit b076aed (or of
+3e7da6c, which adds only documents), as r34 did.
 
 ## Tools
 
@@ -217,7 +239,7 @@ revision's macros against the base floorplan.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side, the first-RE check of both, and the check that each clock stage left no port register outside the spread (the stages go on past such a register so that one run lists every miss; the make then fails and names the check); r34 took 5 hours 13 minutes on a 15-core machine that it shared for part of the time: 2 hours 15 minutes for the base to the GDS, 2 hours 16 minutes for the final revision, and 42 minutes for the two sign-offs, own checks and views side by side (r32, alone on the machine: 4 hours 38 minutes); detailed routing needs about 30 GB |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side, the first-RE check of both, and the check that each clock stage left no port register outside the spread (the stages go on past such a register so that one run lists every miss; the make then fails and names the check); r34 took 5 hours 13 minutes on a 15-core machine that it shared for part of the time: 2 hours 15 minutes for the base to the GDS, 2 hours 16 minutes for the final revision, and 42 minutes for the two sign-offs, own checks and views side by side (r32, alone on the machine: 4 hours 38 minutes); at 79ece8a the base took 1 hour 58 minutes and the final revision's ECO stage routes the whole design again after two hold buffers, which brings the make to about seven hours (r38); detailed routing needs about 30 GB |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

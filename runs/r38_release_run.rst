@@ -84,6 +84,9 @@ wire length 513,449 um, 0 DRC violations and 0 router violations,
 of 69,932 instances, ``scripts/check_cells.py``) against r34's 4.3%: the
 314 clock gates and clones are SLVT.
 
+.. image:: route_r38.png
+   :alt: r38's routed base
+
 Final revision
 --------------
 

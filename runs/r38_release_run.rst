@@ -195,3 +195,22 @@ cover what detailed routing takes from hold (on the route stage's own
 timing, ``scan_in`` went from +7.3 ps at global route to -4.8 ps, and
 ``sram_in`` from +10.0 to -1.1 ps), or the ECO must route only the nets
 that it touched. Neither was tried.
+
+How much hold detailed routing took, group by group, on the route stage's
+own timing (both modes at once; hold at FF after the repair at global
+route, then after detailed routing, in ps):
+
+=============  ====================  ====================
+Group          base                  final revision
+=============  ====================  ====================
+``core_reg``   +9.8 to +5.3          +10.0 to +1.6
+``scan_in``    +11.6 to -0.8         +7.3 to -4.8
+``sram_in``    +10.0 to +4.5         +10.0 to -1.1
+``reset_in``   +15.9 to +8.6         +10.4 to +3.7
+=============  ====================  ====================
+
+The largest loss is 12.4 ps, so a hold margin of 10 ps at global route
+leaves nothing at the end. The route stage's timing reads the base's
+``scan_in`` at -0.8 ps where the ECO's timing reads +12.6 ps and the
+sign-off +4.5 ps at the worst: the flow times both modes at once with the
+test controls free, which the sign-off does not.

@@ -211,6 +211,7 @@ Group          base                  final revision
 
 The largest loss is 12.4 ps, so a hold margin of 10 ps at global route
 leaves nothing at the end. The route stage's timing reads the base's
-``scan_in`` at -0.8 ps where the ECO's timing reads +12.6 ps and the
-sign-off +4.5 ps at the worst: the flow times both modes at once with the
-test controls free, which the sign-off does not.
+``scan_in`` at -0.8 ps where the ECO's timing reads +12.6 ps, and the
+sign-off's worst hold in either mode (+4.5 ps) lies on another path: the
+flow times both modes at once with the test controls free, which the
+sign-off does not.

@@ -69,7 +69,9 @@
       "+test=reset_core",
       "+test=reset_coder",
       "+test=scramble",
-      "+test=window"
+      "+test=window",
+      "+test=bind_order",
+      "+test=reset_ready +ready_delay=0.6"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,6 +34,7 @@ EDGE_CODER = 2
 EDGE_CMD = 1
 EDGE_CW = 2
 EDGE_RE = 3
+EDGE_CW_LAST = 4
 
 FLAG_LAST = 0x1
 FLAG_CUT = 0x2
@@ -44,6 +45,9 @@ FLAG_END = 0x80000000
 CODER_BUFFER_WORDS = 24
 
 SYNC_WAIT = 200
+# Delays from a SUBFRAME to a racing codeword of 891 bits in which it completes under that step's bind
+# scan with this bench, from 7 cycles, and between the queries of two entries, from 11 to 16 cycles
+BIND_RACE_DELAYS = range(7, 23)
 WORD_CYCLES = 1.4
 
 
@@ -199,6 +203,27 @@ class Case:
         self.codewords += 1
         return words
 
+    def racing_codeword(self, slot, length, delay):
+        # Queue a codeword right behind the SUBFRAME just sent, so that it completes while that step
+        # binds. The block binds it only from the next step, so the model takes it after the subframe.
+        self.require(self.running_cell is not None, "racing codeword without a subframe just sent")
+        self.idle(delay)
+        words = [slot | (length << 16)] + [self.random.getrandbits(64) for _ in range((length + 63) // 64)]
+        self.group_start = len(self.stimulus)
+        for position, word in enumerate(words):
+            self.stimulus.append((OP_CW, int(position == len(words) - 1), word))
+        self.model.codeword(words)
+        self.coder_words += len(words)
+        self.codewords += 1
+
+    def dropped_codeword(self, slot, length):
+        # Queue a codeword that a core reset edge cuts, which the coder side drops up to cw_last
+        words = [slot | (length << 16)] + [self.random.getrandbits(64) for _ in range((length + 63) // 64)]
+        for position, word in enumerate(words):
+            self.stimulus.append((OP_CW, int(position == len(words) - 1), word))
+        self.coder_words += len(words)
+        self.codewords += 1
+
     def sync(self):
         self.require(self.model.blocked_position() is None,
                      "SYNC while a codeword header waits for a bound slot")
@@ -284,6 +309,7 @@ class Case:
         # or codeword edge takes the next record's word, which must start a packet or codeword.
         self.require(length >= 4, "reset edge shorter than 4 cycles")
         self.require((reset, port) != (EDGE_CORE, EDGE_RE), "core reset on the RE bus is the cut reset")
+        self.require((reset, port) != (EDGE_CODER, EDGE_CW_LAST), "coder reset at a last word is not a case")
         self.require(not self.model.pending, "reset edge with codewords in flight")
         if reset == EDGE_CORE:
             self.require(self.running_cell is None, "core reset edge while a subframe may run")
@@ -921,9 +947,11 @@ def reset_core(case):
 
 
 def core_edges(case):
-    # Reset the core in the cycle of a codeword header, which lands after release
+    # Reset the core in the cycle of a codeword header, which moves at the closing edge and is
+    # dropped with its codeword, then send the codeword again
     case.set_ue(57, reps=4, nb=10, start_sym=3, rnti=0x0507)
     case.reset_edge(EDGE_CORE, EDGE_CW)
+    case.dropped_codeword(14, 1296)
     case.codeword(14, 1296)
     case.sync()
     case.set_cell(0, cell_id=25, blk_len=1)
@@ -1925,6 +1953,49 @@ FINAL_SCENARIOS = {
     "final_reset": final_reset,
 }
 
+def bind_order(case):
+    # Two entries of one cell wait on one slot, and its codeword completes during the bind scan of
+    # the step after they start. The lower entry must bind it at the next step.
+    case.set_cell(0)
+    case.set_ue(1, reps=3, nb=2, start_sym=1, rnti=0x0801, prb_start=0, prb_num=1)
+    case.set_ue(2, reps=3, nb=11, start_sym=1, rnti=0x0802, prb_start=0, prb_num=1)
+    n_abs = 260
+    for delay in BIND_RACE_DELAYS:
+        lower = case.grant(0, 1, slot=20, start=n_abs)
+        upper = case.grant(0, 2, slot=20, start=n_abs)
+        for step in range(2):
+            result = case.subframe(0, n_abs + step)
+            case.expect(result, lower, state="unbound")
+            case.expect(result, upper, state="unbound")
+            # Keep the second SUBFRAME off the word behind the first, so it starts its own step
+            if step == 0:
+                case.idle(4)
+        case.racing_codeword(20, 891, delay)
+        case.sync()
+        result = case.subframe(0, n_abs + 2)
+        case.expect(result, lower, state="sent", ended=True)
+        case.expect(result, upper, state="unbound", ended=True)
+        n_abs += 3
+    case.end()
+
+
+def reset_ready(case):
+    # Reset the core a short lead before the edge that takes a codeword's last word. A coder that
+    # samples cw_ready late counts that word as moved, so the block must too, and the next
+    # codeword must land.
+    case.reset_edge(EDGE_CORE, EDGE_CW_LAST, length=30)
+    case.dropped_codeword(5, 128)
+    case.idle(60)
+    case.codeword(9, 576)
+    case.sync()
+    case.set_cell(0, cell_id=7)
+    case.set_ue(3, reps=2, nb=5, start_sym=1, rnti=0x0903, prb_start=0, prb_num=2)
+    landed = case.grant(0, 3, slot=9, start=30)
+    for n_abs in (30, 31):
+        case.expect(case.subframe(0, n_abs), landed, state="sent", ended=n_abs == 31)
+    case.end()
+
+
 SCENARIOS = {
     "basic": basic,
     "workload": workload,
@@ -1938,6 +2009,8 @@ SCENARIOS = {
     "reset_coder": reset_coder,
     "scramble": scramble,
     "window": window,
+    "bind_order": bind_order,
+    "reset_ready": reset_ready,
 }
 
 

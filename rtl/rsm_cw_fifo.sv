@@ -99,7 +99,9 @@ module rsm_cw_fifo
 
   // The core reset reaches this side through its own synchronizer, which can release before the stopped
   // read side shows here. Hold the port closed until the stop has been seen, so that the tail of a cut
-  // codeword is dropped and no new header is flushed.
+  // codeword is dropped and no new header is flushed. The reset closes the port only through this flop and
+  // ready_q, so cw_ready changes at clk_coder edges alone and the coder and the pin register agree on every
+  // word, the one taken at the closing edge included.
   always_ff @(posedge clk_coder) begin
     if (!core_port_rst_n) begin
       core_restart <= 1'b1;
@@ -121,7 +123,7 @@ module rsm_cw_fifo
   end
 
   // port handshake
-  assign cw_ready = ready_q & coder_port_rst_n & core_port_rst_n;
+  assign cw_ready = ready_q & coder_port_rst_n;
   assign accept = port_valid & ready_seen;
   assign store_word = accept & !dropping;
 

@@ -220,10 +220,27 @@ module rsm_cw_store
     end
   end
 
+  // Mark a slot that fills while admission is held, and show it to the bind scan as still writing until the
+  // hold ends. The scan queries one entry at a time, so a codeword completing under it would otherwise go to a
+  // higher entry that queries after a lower one on the same slot.
+  logic [SLOTS-1:0] slot_fresh;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!rst_n || !hold_admission) begin
+        slot_fresh[s] <= 1'b0;
+      end else if (update_valid && update_slot == 6'(s) && update_state == SLOT_FULL) begin
+        slot_fresh[s] <= 1'b1;
+      end
+    end
+  end
+
   // query port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       query_state <= SLOT_EMPTY;
+    end else if (slot_fresh[query_slot] && slot_state[query_slot] == SLOT_FULL) begin
+      query_state <= SLOT_WRITING;
     end else begin
       query_state <= slot_state[query_slot];
     end

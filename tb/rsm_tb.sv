@@ -84,6 +84,7 @@ module rsm_tb;
   string test_name = "";
   string stall_mode = "none";
   int coder_gap = 0;
+  real ready_delay_ns = 0.0;
   int stim_count = 0;
   int expect_count = 0;
 
@@ -523,6 +524,7 @@ module rsm_tb;
       fail("no +test=NAME given");
     void'($value$plusargs("stall=%s", stall_mode));
     void'($value$plusargs("cwgap=%d", coder_gap));
+    void'($value$plusargs("ready_delay=%f", ready_delay_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     if (stall_mode != "none" && stall_mode != "random" && stall_mode != "long")
       fail({"unknown stall pattern ", stall_mode});
@@ -625,22 +627,48 @@ module rsm_tb;
       cw_valid = offering;
 
       @(posedge clk_coder);
-      accepted = offering && cw_ready;
+      accepted = offering && (ready_delay_ns > 0.0 ? ready_at_flop : cw_ready);
       #(DRIVE_DELAY_NS);
     end
   end
 
+  // Sample cw_ready a set time before each coder edge, as a coder flop at the end of its path budget sees it
+  logic ready_at_flop = 1'b0;
+
+  initial begin
+    #0.1;
+    if (ready_delay_ns > 0.0) begin
+      progress($sformatf("coder samples cw_ready %0.3f ns before its edge", ready_delay_ns));
+      forever begin
+        @(posedge clk_coder);
+        #(coder_period_ns - ready_delay_ns);
+        ready_at_flop = cw_ready;
+      end
+    end
+  end
+
   // Coder port checks
+  localparam int CORE_CLOSE_EDGES = 3;
+
   bit reset_before_coder_edge = 1'b0;
+  int core_reset_coder_edges = 0;
 
-  // Judge cw_ready only against a reset that was already low at the falling edge before, since
-  // rst_core_n can change at the same instant as a rising edge of clk_coder.
+  // Judge cw_ready only against a coder reset that was already low at the falling edge before, since
+  // rst_coder_n can change at the same instant as a rising edge of clk_coder.
   always @(negedge clk_coder)
-    reset_before_coder_edge = reset_seen && !scan_mode && (!rst_coder_n || !rst_core_n);
+    reset_before_coder_edge = reset_seen && !scan_mode && !rst_coder_n;
 
+  // A core reset closes cw_ready at a coder edge, so the port may still move words at the first three
+  // coder edges of the reset
   always @(posedge clk_coder) begin
-    if (reset_before_coder_edge && (!rst_coder_n || !rst_core_n) && cw_ready)
-      report_error("cw_ready high during reset");
+    if (reset_seen && !scan_mode && !rst_core_n)
+      core_reset_coder_edges++;
+    else
+      core_reset_coder_edges = 0;
+    if (reset_before_coder_edge && !rst_coder_n && cw_ready)
+      report_error("cw_ready high during coder reset");
+    if (core_reset_coder_edges > CORE_CLOSE_EDGES && cw_ready)
+      report_error($sformatf("cw_ready high at clk_coder edge %0d of a core reset", core_reset_coder_edges));
     if (coder_released && rst_coder_n && $isunknown(cw_ready))
       report_error("cw_ready unknown after reset");
   end
@@ -804,17 +832,20 @@ module rsm_tb;
   // Reset edges
   //
   // A reset edge asserts the core or coder reset in a cycle in which a port moves a word: the
-  // command word or codeword header of the next record, or a beat of the running subframe. The
-  // reset drops before the edge, so the ports of its domain must refuse the word, and the ports
-  // of the other domain must take it. The refused word stays offered through the reset and from
-  // the first cycle after release.
+  // command word or codeword header of the next record, a beat of the running subframe, or the
+  // last word of the next codeword. The reset drops before the edge. A port that closes without
+  // a clock edge must refuse the word, which stays offered through the reset and from the first
+  // cycle after release, and the ports of the other domain must take it. cw_ready closes for a
+  // core reset only at a coder edge, so a codeword word offered then moves.
 
   localparam int EDGE_CORE = 1;
   localparam int EDGE_CODER = 2;
   localparam int EDGE_CMD = 1;
   localparam int EDGE_CW = 2;
   localparam int EDGE_RE = 3;
+  localparam int EDGE_CW_LAST = 4;
   localparam real EDGE_PROBE_NS = 0.05;
+  localparam real EDGE_LEAD_NS = 0.25;
 
   bit edge_armed = 1'b0;
   bit edge_done = 1'b1;
@@ -826,7 +857,8 @@ module rsm_tb;
 
   function automatic string edge_name();
     return $sformatf("%s reset at a %s transfer", edge_reset == EDGE_CORE ? "core" : "coder",
-                     edge_port == EDGE_CMD ? "command" : edge_port == EDGE_CW ? "codeword" : "RE bus");
+                     edge_port == EDGE_CMD ? "command" : edge_port == EDGE_CW ? "codeword"
+                     : edge_port == EDGE_CW_LAST ? "codeword's last" : "RE bus");
   endfunction
 
   // Arm the edge, and wait for it when no later record can bring its transfer
@@ -835,8 +867,9 @@ module rsm_tb;
     edge_port = int'(data[15:8]);
     edge_cycles = int'(data[31:16]);
     edge_record = index;
-    if (edge_reset < EDGE_CORE || edge_reset > EDGE_CODER || edge_port < EDGE_CMD || edge_port > EDGE_RE
-        || (edge_reset == EDGE_CORE && edge_port == EDGE_RE) || edge_cycles < 4) begin
+    if (edge_reset < EDGE_CORE || edge_reset > EDGE_CODER || edge_port < EDGE_CMD || edge_port > EDGE_CW_LAST
+        || (edge_reset == EDGE_CORE && edge_port == EDGE_RE)
+        || (edge_reset == EDGE_CODER && edge_port == EDGE_CW_LAST) || edge_cycles < 4) begin
       fail($sformatf("bad reset edge %h at record %0d", data, index));
       return;
     end
@@ -878,9 +911,9 @@ module rsm_tb;
       packet_start = 1'b1;
       core_resets_applied++;
       #(EDGE_PROBE_NS);
-      if (cmd_ready || re_valid || cw_ready)
-        report_error($sformatf("core reset edge: cmd_ready %b re_valid %b cw_ready %b without a clock edge",
-                               cmd_ready, re_valid, cw_ready));
+      if (cmd_ready || re_valid)
+        report_error($sformatf("core reset edge: cmd_ready %b re_valid %b without a clock edge",
+                               cmd_ready, re_valid));
       repeat (edge_cycles) @(posedge clk_core);
       #(DRIVE_DELAY_NS);
       rst_core_n = 1'b1;
@@ -919,6 +952,16 @@ module rsm_tb;
     #(2.0 * DRIVE_DELAY_NS);
     if (edge_armed && edge_port == EDGE_CW && cw_valid && cw_ready)
       fire_reset_edge();
+  end
+
+  // Fire a short lead before the edge that takes a codeword's last word
+  always @(posedge clk_coder) begin
+    #(2.0 * DRIVE_DELAY_NS);
+    if (edge_armed && edge_port == EDGE_CW_LAST && cw_valid && cw_last && cw_ready) begin
+      #(coder_period_ns - 2.0 * DRIVE_DELAY_NS - EDGE_LEAD_NS);
+      if (cw_valid && cw_ready)
+        fire_reset_edge();
+    end
   end
 
   // Reset pins in scan mode
@@ -966,12 +1009,17 @@ module rsm_tb;
     end
 
     // Leave scan mode with the pin still low. Its synchronizer was cleared all along, so the
-    // reset acts at once.
+    // reset acts at once, and cw_ready closes for the core reset within its coder edges.
     scan_mode = 1'b0;
     #(EDGE_PROBE_NS);
-    if (cw_ready || cmd_ready != !core)
+    if (cmd_ready != !core || (!core && cw_ready))
       report_error($sformatf("%s low, no reset after scan_mode fell: cmd_ready %b cw_ready %b",
                              pin, cmd_ready, cw_ready));
+    repeat (CORE_CLOSE_EDGES) @(posedge clk_coder);
+    #(EDGE_PROBE_NS);
+    if (cw_ready)
+      report_error($sformatf("%s low, cw_ready still high %0d coder edges after scan_mode fell", pin,
+                             CORE_CLOSE_EDGES));
     wait_core_cycles(SCAN_HOLD_CYCLES);
 
     // release and reopen

@@ -61,17 +61,15 @@
       "+test=workload",
       "+test=basic",
       "+test=collide",
-      "+test=slots",
+      "+test=slots +then=bind_order",
       "+test=oversize",
       "+test=backpressure +stall=long",
       "+test=fifo +cwgap=3",
       "+test=config +stall=random",
       "+test=reset_core",
-      "+test=reset_coder",
+      "+test=reset_coder +then=reset_ready",
       "+test=scramble",
-      "+test=window",
-      "+test=bind_order",
-      "+test=reset_ready +ready_delay=0.6"
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

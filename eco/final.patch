@@ -319,15 +319,7 @@ diff -ruN a/rtl/rsm_window_entry.sv b/rtl/rsm_window_entry.sv
 diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
 --- a/tb/rsm_tb.sv
 +++ b/tb/rsm_tb.sv
-@@ -82,6 +82,7 @@
-   logic [191:0] expect_list [EXPECT_DEPTH];
-   logic [64:0] coder_queue [QUEUE_DEPTH];
-   string test_name = "";
-+  string then_name = "";
-   string stall_mode = "none";
-   int coder_gap = 0;
-   int stim_count = 0;
-@@ -162,6 +163,11 @@
+@@ -165,6 +165,11 @@
      forever #(coder_period_ns / 2.0) clk_coder = ~clk_coder;
    end
  
@@ -339,7 +331,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    // Load the case files
    function automatic void load_case();
      int file;
-@@ -171,8 +177,8 @@
+@@ -174,8 +179,8 @@
      string stim_path;
      string expect_path;
  
@@ -350,47 +342,3 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
      file = $fopen(stim_path, "r");
      if (file == 0) begin
        fail({"cannot open ", stim_path});
-@@ -490,6 +496,23 @@
-     end
-   endtask
- 
-+  // Run a second case in the same run, after a core reset between packets, because a testbench
-+  // takes at most twelve runs
-+  task automatic next_case();
-+    if (queue_head != queue_tail) begin
-+      fail($sformatf("%0d codeword words still queued before case %s", queue_tail - queue_head,
-+                     then_name));
-+      return;
-+    end
-+    progress($sformatf("%s: %0d beats checked, %s follows", test_name, beats_checked, then_name));
-+    apply_core_reset(RESET_CYCLES, 1'b0);
-+    test_name = then_name;
-+    expect_index = 0;
-+    cut_filter_valid = 1'b0;
-+    draining = 1'b0;
-+    load_case();
-+  endtask
-+
-   task automatic finish_run();
-     if (queue_head != queue_tail)
-       progress($sformatf("note: %0d codeword words still queued at the end",
-@@ -524,6 +547,7 @@
-     void'($value$plusargs("stall=%s", stall_mode));
-     void'($value$plusargs("cwgap=%d", coder_gap));
-     void'($value$plusargs("max_cycles=%d", max_cycles));
-+    void'($value$plusargs("then=%s", then_name));
-     if (stall_mode != "none" && stall_mode != "random" && stall_mode != "long")
-       fail({"unknown stall pattern ", stall_mode});
-     if (!run_failed)
-@@ -547,6 +571,11 @@
-         check_scan_reset(1'b1);
-         check_scan_reset(1'b0);
-       end
-+      if (then_name != "" && !run_failed) begin
-+        next_case();
-+        if (!run_failed)
-+          run_stimulus();
-+      end
-       finish_run();
-     end
-   end

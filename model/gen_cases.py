@@ -26,6 +26,7 @@ OP_RESET_CORE = 0x05
 OP_RESET_CODER = 0x06
 OP_MARK = 0x07
 OP_RESET_EDGE = 0x08
+OP_CODER_DELAY = 0x09
 OP_END = 0xFF
 
 # Reset and port of a reset edge
@@ -241,6 +242,11 @@ class Case:
 
     def mark(self, number):
         self.stimulus.append((OP_MARK, 0, number))
+
+    def coder_delay(self, picoseconds):
+        # Let the bench's coder sample cw_ready this long before its edge from here on
+        self.require(not self.model.pending, "coder delay with codewords in flight")
+        self.stimulus.append((OP_CODER_DELAY, 0, picoseconds))
 
     def reset_core(self, mode, length=8):
         self.require(length >= 4, "core reset shorter than 4 cycles")
@@ -1983,6 +1989,7 @@ def reset_ready(case):
     # Reset the core a short lead before the edge that takes a codeword's last word. A coder that
     # samples cw_ready late counts that word as moved, so the block must too, and the next
     # codeword must land.
+    case.coder_delay(600)
     case.reset_edge(EDGE_CORE, EDGE_CW_LAST, length=30)
     case.dropped_codeword(5, 128)
     case.idle(60)

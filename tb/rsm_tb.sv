@@ -22,6 +22,7 @@ module rsm_tb;
   localparam logic [7:0] OP_RESET_CODER = 8'h06;
   localparam logic [7:0] OP_MARK = 8'h07;
   localparam logic [7:0] OP_RESET_EDGE = 8'h08;
+  localparam logic [7:0] OP_CODER_DELAY = 8'h09;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int FLAG_LAST = 0;
@@ -82,6 +83,7 @@ module rsm_tb;
   logic [191:0] expect_list [EXPECT_DEPTH];
   logic [64:0] coder_queue [QUEUE_DEPTH];
   string test_name = "";
+  string then_name = "";
   string stall_mode = "none";
   int coder_gap = 0;
   real ready_delay_ns = 0.0;
@@ -486,9 +488,34 @@ module rsm_tb;
           arm_reset_edge(index, data);
         end
 
+        OP_CODER_DELAY: begin
+          if (queue_head != queue_tail)
+            fail($sformatf("coder delay at record %0d with codeword words queued", index));
+          ready_delay_ns = real'(data[15:0]) / 1000.0;
+          repeat (2) @(posedge clk_coder);
+          progress($sformatf("[%0d] coder samples cw_ready %0.3f ns before its edge", cycle, ready_delay_ns));
+        end
+
         default: fail($sformatf("unknown opcode %h at record %0d", opcode, index));
       endcase
     end
+  endtask
+
+  // Run a second case in the same run, after a core reset between packets, because a testbench
+  // takes at most twelve runs
+  task automatic next_case();
+    if (queue_head != queue_tail) begin
+      fail($sformatf("%0d codeword words still queued before case %s", queue_tail - queue_head,
+                     then_name));
+      return;
+    end
+    progress($sformatf("%s: %0d beats checked, %s follows", test_name, beats_checked, then_name));
+    apply_core_reset(RESET_CYCLES, 1'b0);
+    test_name = then_name;
+    expect_index = 0;
+    cut_filter_valid = 1'b0;
+    draining = 1'b0;
+    load_case();
   endtask
 
   task automatic finish_run();
@@ -524,8 +551,8 @@ module rsm_tb;
       fail("no +test=NAME given");
     void'($value$plusargs("stall=%s", stall_mode));
     void'($value$plusargs("cwgap=%d", coder_gap));
-    void'($value$plusargs("ready_delay=%f", ready_delay_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("then=%s", then_name));
     if (stall_mode != "none" && stall_mode != "random" && stall_mode != "long")
       fail({"unknown stall pattern ", stall_mode});
     if (!run_failed)
@@ -548,6 +575,11 @@ module rsm_tb;
       if (test_name == "reset_core" && !run_failed) begin
         check_scan_reset(1'b1);
         check_scan_reset(1'b0);
+      end
+      if (then_name != "" && !run_failed) begin
+        next_case();
+        if (!run_failed)
+          run_stimulus();
       end
       finish_run();
     end
@@ -635,15 +667,10 @@ module rsm_tb;
   // Sample cw_ready a set time before each coder edge, as a coder flop at the end of its path budget sees it
   logic ready_at_flop = 1'b0;
 
-  initial begin
-    #0.1;
+  always @(posedge clk_coder) begin
     if (ready_delay_ns > 0.0) begin
-      progress($sformatf("coder samples cw_ready %0.3f ns before its edge", ready_delay_ns));
-      forever begin
-        @(posedge clk_coder);
-        #(coder_period_ns - ready_delay_ns);
-        ready_at_flop = cw_ready;
-      end
+      #(coder_period_ns - ready_delay_ns);
+      ready_at_flop = cw_ready;
     end
   end
 

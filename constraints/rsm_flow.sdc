@@ -4,11 +4,11 @@ source constraints/rsm_func.sdc
 
 # Test controls
 # Leave scan_en and scan_mode free, so that repair sees the shift paths through the scan multiplexers and the reset
-# bypass and mends their hold. Sign-off holds both by case analysis, each mode on its own.
+# bypass and mends their hold. The functional mode holds both low by case analysis.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports {scan_en scan_mode}]
 # The test controls change only between shift and capture, with the clocks at the 100 MHz of the shift mode, which
-# times their setup. Against the functional period they would only draw needless repair.
+# times their setup and hold. Against the functional period they would only draw needless repair.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
 
 # Resets

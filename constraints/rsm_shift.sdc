@@ -7,12 +7,6 @@ create_clock -name clk_coder -period $shift_period [get_ports clk_coder]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_coder}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_coder}]
 
-# Test controls
-# Hold scan_en and scan_mode high, because this mode times the shift through the chains with the reset synchronizers
-# bypassed and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -27,8 +21,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 
 # Ports of the core clock
-# The resets reach only the clear pins of their synchronizers, whose outputs scan_mode holds released, so they are
-# timed like data.
+# The resets reach only the clear pins of their synchronizers, so they are timed like data. scan_en and scan_mode are
+# left free and timed like the other inputs, because scan_en switches between shift and capture at this mode's
+# clocks and drives the scan enables and clock-gate test enables that the flow buffers, and scan_mode drives the
+# reset bypasses. Their paths to the coder clock's registers are timed from the core clock as well.
 set outside [at_mean_arrival clk_core]
 set core_scan_in {}
 set core_scan_out {}
@@ -36,7 +32,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in scan_in[$chain]
   lappend core_scan_out scan_out[$chain]
 }
-set core_inputs [get_ports [concat {cmd_valid cmd_data[*] cmd_last re_ready rst_core_n} $core_scan_in]]
+set core_inputs [get_ports [concat {cmd_valid cmd_data[*] cmd_last re_ready rst_core_n scan_en scan_mode} $core_scan_in]]
 set core_outputs [get_ports [concat {cmd_ready re_valid re_data[*] re_last re_tag[*]} $core_scan_out]]
 set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs

@@ -510,3 +510,58 @@ it. The cases that passed are not listed.
        values and routed on M4 to M7. The section now uses die
        coordinates.
      - plan text
+
+Faults in both revisions of release 1.0
+---------------------------------------
+
+Four faults hold in both revisions of release 1.0, at 48 and at 96 window
+entries. Each was mended in the base RTL or constraints, and the final
+revision takes the mend through its patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A codeword that completed during a step's bind scan went to the
+       higher of two entries waiting on its slot: the lower one had read
+       the slot as writing six cycles before the higher one read it full.
+     - serious
+     - A slot that fills while admission is held reads as writing to the
+       scan until the hold ends, so a codeword that completes during a
+       step binds from the next step, lower entry first. Completion is
+       not delayed.
+     - ``test=slots +then=bind_order``: 16 delays of the codeword behind
+       the SUBFRAME word, 7 to 22 cycles
+   * - R2
+     - DMRS symbols 6, 12 and 13 repeated the sequence of symbol 5, where
+       3GPP TS 36.211 (UE-specific reference signals, Mapping to resource
+       elements, 6.10.3.2) offsets symbol ``l'`` by ``3 l' N_RB^max,DL``.
+     - serious
+     - Each DMRS symbol starts its x1 and x2 at ``c(660 l' + 6 p0)``.
+       The model and the interface were changed with the RTL.
+     - ``test=basic +then=dmrs``, whose scenario also checks the model
+       against the standard's values
+   * - R3
+     - A core reset dropped ``cw_ready`` between coder edges. A coder flop
+       at the end of its budget counted a word that the pin register had
+       refused, and the next codeword was dropped as the cut one's tail.
+     - serious
+     - The core reset closes ``cw_ready`` only through ``core_restart``
+       and ``ready_q``, at the second coder edge, so both sides agree on
+       every word.
+     - ``test=reset_coder +then=reset_ready``: reset 250 ps before the
+       edge of a last word, coder sampling 0.6 ns early
+   * - R4
+     - No sign-off mode timed ``scan_en`` or ``scan_mode``: the shift
+       mode held both by case analysis, while the flow's constraints left
+       their setup to it.
+     - moderate
+     - The shift constraints leave both free, with the 40% input delay of
+       the other shift inputs.
+     - sign-off ``timing`` in mode ``shift``

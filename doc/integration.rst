@@ -103,7 +103,11 @@ order. The codeword port stays closed until both domains are out of reset.
 A reset of one domain alone is allowed during traffic. Its effect on the
 ports is given in the interface (doc/interface.rst, Resets). After a core
 reset, L2 must start again at a packet boundary and send its CELL packets
-again.
+again. A core reset closes ``cw_ready`` at the second or third rising edge
+of ``clk_coder`` after ``rst_core_n`` falls, so the coder's flop may sample
+it anywhere in its path budget. A codeword whose ``cw_last`` had not moved
+when ``cw_ready`` fell is dropped, and the coder must send it again from its
+header after release.
 
 Power
 -----

@@ -199,7 +199,9 @@ cell ``c`` in this order.
    ``nb``.
 4. **Binding.** An active entry that is not yet bound to its codeword slot
    binds it when the slot holds a complete codeword and no other entry is
-   bound to it. Entries bind in ascending entry order. At binding the grant
+   bound to it. Entries bind in ascending entry order. A codeword that
+   completes while the step binds is bound from the next step of the cell,
+   so every entry of a step sees the same slots. At binding the grant
    is checked against the codeword length (see `Codeword fit`_). A grant
    that does not fit is discarded there: its entry is freed at the end of
    the subframe, it never sends, and its slot is emptied.
@@ -406,20 +408,26 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously in its own
-domain. No port accepts or offers a transfer while the logic behind it is in
-reset: ``cmd_ready`` and ``re_valid`` fall as soon as ``rst_core_n`` falls,
-without waiting for a clock edge, and ``cw_ready`` is low while either reset
-is asserted. A word offered in the cycle in which its reset falls is
+domain. ``cmd_ready`` and ``re_valid`` fall as soon as ``rst_core_n`` falls,
+and ``cw_ready`` as soon as ``rst_coder_n`` falls, without waiting for a
+clock edge. A word offered in the cycle in which its reset falls is
 therefore not accepted, and the source must offer it again after release. A
 coder reset leaves ``cmd_ready`` and ``re_valid`` alone.
+
+A core reset closes ``cw_ready`` only at a ``clk_coder`` edge, so that the
+coder and the block agree on every word. ``cw_ready`` falls at the second
+rising edge of ``clk_coder`` after ``rst_core_n`` falls, or at the third
+when the reset falls just before an edge, and a word offered at those edges
+moves. It stays low until the core reset is released.
 
 - **Core reset alone.** The window is emptied, every slot is marked empty,
   the cell settings return to their reset values, and the codeword FIFO is
   cleared on both sides. A narrowband-symbol in flight is cut without
-  ``re_last``. The coder side drops the rest of an interrupted codeword, up to
-  its ``cw_last``, and ``cw_ready`` is low until the core reset is released.
-  L2 must restart at a packet boundary, and must send CELL packets again. UE
-  settings and SRAM contents are kept.
+  ``re_last``. A codeword whose ``cw_last`` has not moved when ``cw_ready``
+  falls is interrupted, and the coder side drops the rest of it, up to its
+  ``cw_last``. The coder must send it again after release. L2 must restart
+  at a packet boundary, and must send CELL packets again. UE settings and
+  SRAM contents are kept.
 - **Coder reset alone.** The codeword FIFO is cleared on both sides, and a
   codeword whose words were partly written to its slot is abandoned, so its
   slot is left empty. Timelines, slots that were complete, and the RE bus go

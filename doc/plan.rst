@@ -67,8 +67,11 @@ Each reset is taken by a two-stage reset synchronizer in its own domain,
 whose flops (``DFFASRHQNx1``) clear asynchronously and release on the clock.
 ``rst_core_n`` has a second synchronizer on ``clk_coder``. The raw resets
 reach nothing else. ``cmd_ready`` and ``re_valid`` are gated by the core
-synchronizer and ``cw_ready`` by both synchronizers on ``clk_coder``, so the
-ports close as soon as a reset asserts. All other registers take the reset
+synchronizer and ``cw_ready`` by the coder synchronizer, so these ports
+close as soon as their reset asserts. The core reset closes ``cw_ready``
+through two flops on ``clk_coder`` behind its second synchronizer, so the port
+changes only at coder edges and the coder never counts a word that the pin
+register refused. All other registers take the reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset, from a
 plain flop one cycle behind the synchronizer. This flop drives the wide
 reset fanout with a full cycle, and the word that a port accepted just before
@@ -78,11 +81,14 @@ the reset is still passed on. The reset also enters every clock-gate enable.
 Mode       ``scan_en``  ``scan_mode``  Clocks
 =========  ===========  =============  =====================================
 ``func``   0            0              functional frequencies
-``shift``  1            1              both clock pins at 100 MHz
+``shift``  1, timed     1, timed       both clock pins at 100 MHz
 =========  ===========  =============  =====================================
 
 In ``shift`` the reset synchronizer outputs are held released and every
-clock gate is open. Chains never mix clocks, so no lockup latch is needed.
+clock gate is open. The shift constraints leave both test controls free and
+time them like the other inputs, with 40% of the period as input delay, so
+the buffered scan enables, clock-gate test enables and reset bypasses are
+timed. Chains never mix clocks, so no lockup latch is needed.
 
 Timing budget
 -------------
@@ -518,8 +524,8 @@ ones with ``scan_en`` and ``scan_mode`` left free, so that the shift paths
 through the scan multiplexers and the reset bypass get hold repair as well,
 and with the resets' hold timed, because in shift mode they reach the
 synchronizers like data. Setup is not timed from the test controls, which
-change only at the shift mode's 100 MHz. Sign-off holds each mode by case
-analysis.
+change only at the shift mode's 100 MHz. Sign-off holds the test controls
+low by case analysis in ``func`` and times them in ``shift``.
 
 ==========================  ==========  ==========  ==========  ==================================
 Stage                       Setup       Hold        Shift hold  Covers

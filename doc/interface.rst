@@ -361,8 +361,10 @@ Throughput and latency
 With ``re_ready`` held high, the narrowband-symbols of one subframe leave
 back to back: one starts every 18 cycles, with no idle cycle between them.
 This holds for lists of one to 16 entries and with several entries on slots
-of one bank. Between subframes there is a setup gap of up to about 100 cycles
-per listed entry.
+of one bank. Between subframes there is a setup gap of up to about 200 cycles,
+plus 45 for each listed entry and 15 for each other active entry of the cell,
+from the SUBFRAME word or the previous subframe's last beat, whichever is
+later, to the first beat.
 
 The first RE of a narrowband-symbol reaches the RE bus within 12 ``clk_core``
 cycles of its start. Cycle 0 is the cycle in which the mapper takes the

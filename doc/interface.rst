@@ -202,7 +202,7 @@ cell ``c`` in this order.
    bound to it. Entries bind in ascending entry order. At binding the grant
    is checked against the codeword length (see `Codeword fit`_). A grant
    that does not fit is discarded there: its entry is freed at the end of
-   the subframe, it never sends, and its slot is emptied.
+   the subframe, it never claims or sends, and its slot is emptied.
 5. **Claim.** Every active, bound entry in a valid subframe requests its
    narrowband. For each narrowband the lowest-numbered requesting entry wins.
    Two timelines therefore never share a narrowband in a subframe.

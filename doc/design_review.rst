@@ -52,7 +52,8 @@ First review
        entry could start on a half-written slot.
      - serious
      - Each slot is empty, writing, full or bound. A header for a bound slot
-       waits with ``cw_ready`` low. An entry sends only from a bound slot.
+       waits at the head of the codeword FIFO. An entry sends only from a
+       bound slot.
      - ``test=slots``: a header for a bound slot stalls and lands after the
        timeline ends; a grant that starts before its codeword is complete
        sends nothing until it is

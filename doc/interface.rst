@@ -271,9 +271,11 @@ empty.
 Each of the 64 slots is empty, writing, full or bound. A header is admitted
 when its slot is not bound. The slot is then writing, and becomes full with
 the codeword's last word. A header for a full slot that is not bound replaces
-the old codeword. A header for a bound slot waits, with ``cw_ready`` low,
-until the timeline bound to that slot has ended and the slot has been
-emptied, and every codeword behind it waits too. A slot is bound by the
+the old codeword. A header for a bound slot waits at the head of the
+codeword FIFO until the timeline bound to that slot has ended and the slot
+has been emptied, and every codeword behind it waits too. The words behind
+it fill the FIFO, and ``cw_ready`` then stays low until the slot has been
+emptied. A slot is bound by the
 first active entry that finds it full (see `Subframe step`_), and only a
 bound slot is read. A grant for a slot that is bound to another timeline
 therefore waits, unbound and sending nothing, until the old timeline ends and
@@ -387,8 +389,9 @@ Case                                              Outcome
 ================================================  ==========================================
 two timelines on one narrowband                   lowest entry wins; the other counts the
                                                   subframe and sends nothing
-codeword header for a bound slot                  waits with ``cw_ready`` low until the slot
-                                                  is emptied, then is written
+codeword header for a bound slot                  waits at the FIFO head until the slot is
+                                                  emptied, then is written; the words
+                                                  behind it fill the FIFO
 codeword header for a full, unbound slot          replaces the old codeword
 grant for a slot bound to another timeline        waits unbound; counts its subframes, sends
                                                   nothing until it binds a new codeword

@@ -41,12 +41,14 @@ Clock          Frequency    Period       Source
 
 The two clocks are asynchronous to each other. The only crossing is the
 codeword FIFO, with Gray-coded pointers and two-stage synchronizers, so you
-must time the two clocks as unrelated. In scan shift both clock pins run at
-100 MHz from the tester. Port timing counts from the mean clock arrival at
-the block's port registers. The Liberty view gives each port's timing
-against the clock pin, with the block's own insertion delay inside it, so
-the top balances its tree to each clock pin with the insertion below taken
-as that pin's latency.
+must time the two clocks as unrelated. ``clk_coder`` must keep running,
+because a codeword is complete only after at least one more ``clk_coder``
+edge behind its last word (Interface, Codeword stream). In scan shift both
+clock pins run at 100 MHz from the tester. Port timing counts from the mean
+clock arrival at the block's port registers. The Liberty view gives each
+port's timing against the clock pin, with the block's own insertion delay
+inside it, so the top balances its tree to each clock pin with the insertion
+below taken as that pin's latency.
 
 Insertion delay from the clock pin to the registers, on the routed base
 revision (r21, and the same in r27, r32 and r34, extracted parasitics; ``make

@@ -286,7 +286,9 @@ bank writes, so a write can wait some cycles and the FIFO can fill.
 ``cw_ready`` falls once 14 words are held, because two more words can be on
 their way in when it falls. A codeword is complete at the core, at the
 latest, 100 ``clk_core`` cycles after its last word was accepted at
-``cw_ready``, unless it waits for a bound slot.
+``cw_ready``, unless it waits for a bound slot. ``clk_coder`` must keep
+running. A codeword is complete only after at least one more ``clk_coder``
+edge behind its last word.
 
 Resource elements
 -----------------

@@ -151,10 +151,12 @@ packet after a SUBFRAME sees the state at the end of that subframe. A
 subframe of a full list takes a few thousand cycles with ``re_ready`` held
 high, far less than the 983,040 cycles of a real subframe.
 
-The port sees the type of a word only one cycle after taking it, so exactly
-one more word can be accepted behind the first word of a SUBFRAME packet.
-That word waits in the input queue and is processed after the subframe, like
-any later packet. If it is itself a SUBFRAME, the port stays closed until
+The port sees the type of a word only one cycle after taking it, so at most
+one more word can be accepted behind the first word of a SUBFRAME packet: the
+one offered in the cycle right after the SUBFRAME word, while ``cmd_ready`` is
+still high. A word offered later waits for the end of the subframe. The extra
+word waits in the input queue and is processed after the subframe, like any
+later packet. If it is itself a SUBFRAME, the port stays closed until
 both subframes have been sent. The second word after a SUBFRAME word is never
 accepted before the subframe has been sent, and ``cmd_ready`` rising again
 after the extra word tells you that it has.

@@ -428,7 +428,10 @@ coder reset leaves ``cmd_ready`` and ``re_valid`` alone.
   ``re_last``. The coder side drops the rest of an interrupted codeword, up to
   its ``cw_last``, and ``cw_ready`` is low until the core reset is released.
   L2 must restart at a packet boundary, and must send CELL packets again. UE
-  settings and SRAM contents are kept.
+  settings and SRAM contents are kept. A packet cut by the reset before the
+  last word that its type needs has no effect. A UE packet whose second word
+  was accepted at least five ``clk_core`` cycles before ``rst_core_n`` falls
+  has been written.
 - **Coder reset alone.** The codeword FIFO is cleared on both sides, and a
   codeword whose words were partly written to its slot is abandoned, so its
   slot is left empty. Timelines, slots that were complete, and the RE bus go

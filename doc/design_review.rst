@@ -52,7 +52,8 @@ First review
        entry could start on a half-written slot.
      - serious
      - Each slot is empty, writing, full or bound. A header for a bound slot
-       waits with ``cw_ready`` low. An entry sends only from a bound slot.
+       waits at the head of the codeword FIFO. An entry sends only from a
+       bound slot.
      - ``test=slots``: a header for a bound slot stalls and lands after the
        timeline ends; a grant that starts before its codeword is complete
        sends nothing until it is
@@ -527,7 +528,7 @@ revision takes the mend through its patch.
      - Severity
      - Fix
      - Covered by
-   * - R1
+   * - B1
      - A codeword that completed during a step's bind scan went to the
        higher of two entries waiting on its slot: the lower one had read
        the slot as writing six cycles before the higher one read it full.
@@ -538,7 +539,7 @@ revision takes the mend through its patch.
        not delayed.
      - ``test=slots +then=bind_order``: 16 delays of the codeword behind
        the SUBFRAME word, 7 to 22 cycles
-   * - R2
+   * - B2
      - DMRS symbols 6, 12 and 13 repeated the sequence of symbol 5, where
        3GPP TS 36.211 (UE-specific reference signals, Mapping to resource
        elements, 6.10.3.2) offsets symbol ``l'`` by ``3 l' N_RB^max,DL``.
@@ -547,7 +548,7 @@ revision takes the mend through its patch.
        The model and the interface were changed with the RTL.
      - ``test=basic +then=dmrs``, whose scenario also checks the model
        against the standard's values
-   * - R3
+   * - B3
      - A core reset dropped ``cw_ready`` between coder edges. A coder flop
        at the end of its budget counted a word that the pin register had
        refused, and the next codeword was dropped as the cut one's tail.
@@ -557,7 +558,7 @@ revision takes the mend through its patch.
        every word.
      - ``test=reset_coder +then=reset_ready``: reset 250 ps before the
        edge of a last word, coder sampling 0.6 ns early
-   * - R4
+   * - B4
      - No sign-off mode timed ``scan_en`` or ``scan_mode``: the shift
        mode held both by case analysis, while the flow's constraints left
        their setup to it.

@@ -151,10 +151,12 @@ packet after a SUBFRAME sees the state at the end of that subframe. A
 subframe of a full list takes a few thousand cycles with ``re_ready`` held
 high, far less than the 983,040 cycles of a real subframe.
 
-The port sees the type of a word only one cycle after taking it, so exactly
-one more word can be accepted behind the first word of a SUBFRAME packet.
-That word waits in the input queue and is processed after the subframe, like
-any later packet. If it is itself a SUBFRAME, the port stays closed until
+The port sees the type of a word only one cycle after taking it, so at most
+one more word can be accepted behind the first word of a SUBFRAME packet: the
+one offered in the cycle right after the SUBFRAME word, while ``cmd_ready`` is
+still high. A word offered later waits for the end of the subframe. The extra
+word waits in the input queue and is processed after the subframe, like any
+later packet. If it is itself a SUBFRAME, the port stays closed until
 both subframes have been sent. The second word after a SUBFRAME word is never
 accepted before the subframe has been sent, and ``cmd_ready`` rising again
 after the extra word tells you that it has.
@@ -204,7 +206,7 @@ cell ``c`` in this order.
    so every entry of a step sees the same slots. At binding the grant
    is checked against the codeword length (see `Codeword fit`_). A grant
    that does not fit is discarded there: its entry is freed at the end of
-   the subframe, it never sends, and its slot is emptied.
+   the subframe, it never claims or sends, and its slot is emptied.
 5. **Claim.** Every active, bound entry in a valid subframe requests its
    narrowband. For each narrowband the lowest-numbered requesting entry wins.
    Two timelines therefore never share a narrowband in a subframe.
@@ -273,9 +275,11 @@ empty.
 Each of the 64 slots is empty, writing, full or bound. A header is admitted
 when its slot is not bound. The slot is then writing, and becomes full with
 the codeword's last word. A header for a full slot that is not bound replaces
-the old codeword. A header for a bound slot waits, with ``cw_ready`` low,
-until the timeline bound to that slot has ended and the slot has been
-emptied, and every codeword behind it waits too. A slot is bound by the
+the old codeword. A header for a bound slot waits at the head of the
+codeword FIFO until the timeline bound to that slot has ended and the slot
+has been emptied, and every codeword behind it waits too. The words behind
+it fill the FIFO, and ``cw_ready`` then stays low until the slot has been
+emptied. A slot is bound by the
 first active entry that finds it full (see `Subframe step`_), and only a
 bound slot is read. A grant for a slot that is bound to another timeline
 therefore waits, unbound and sending nothing, until the old timeline ends and
@@ -286,7 +290,9 @@ bank writes, so a write can wait some cycles and the FIFO can fill.
 ``cw_ready`` falls once 14 words are held, because two more words can be on
 their way in when it falls. A codeword is complete at the core, at the
 latest, 100 ``clk_core`` cycles after its last word was accepted at
-``cw_ready``, unless it waits for a bound slot.
+``cw_ready``, unless it waits for a bound slot. ``clk_coder`` must keep
+running. A codeword is complete only after at least one more ``clk_coder``
+edge behind its last word.
 
 Resource elements
 -----------------
@@ -363,8 +369,10 @@ Throughput and latency
 With ``re_ready`` held high, the narrowband-symbols of one subframe leave
 back to back: one starts every 18 cycles, with no idle cycle between them.
 This holds for lists of one to 16 entries and with several entries on slots
-of one bank. Between subframes there is a setup gap of up to about 100 cycles
-per listed entry.
+of one bank. Between subframes there is a setup gap of up to about 200 cycles,
+plus 45 for each listed entry and 15 for each other active entry of the cell,
+from the SUBFRAME word or the previous subframe's last beat, whichever is
+later, to the first beat.
 
 The first RE of a narrowband-symbol reaches the RE bus within 12 ``clk_core``
 cycles of its start. Cycle 0 is the cycle in which the mapper takes the
@@ -387,8 +395,9 @@ Case                                              Outcome
 ================================================  ==========================================
 two timelines on one narrowband                   lowest entry wins; the other counts the
                                                   subframe and sends nothing
-codeword header for a bound slot                  waits with ``cw_ready`` low until the slot
-                                                  is emptied, then is written
+codeword header for a bound slot                  waits at the FIFO head until the slot is
+                                                  emptied, then is written; the words
+                                                  behind it fill the FIFO
 codeword header for a full, unbound slot          replaces the old codeword
 grant for a slot bound to another timeline        waits unbound; counts its subframes, sends
                                                   nothing until it binds a new codeword
@@ -427,7 +436,10 @@ moves. It stays low until the core reset is released.
   falls is interrupted, and the coder side drops the rest of it, up to its
   ``cw_last``. The coder must send it again after release. L2 must restart
   at a packet boundary, and must send CELL packets again. UE settings and
-  SRAM contents are kept.
+  SRAM contents are kept. A packet cut by the reset before the last word
+  that its type needs has no effect. A UE packet whose second word was
+  accepted at least five ``clk_core`` cycles before ``rst_core_n`` falls has
+  been written.
 - **Coder reset alone.** The codeword FIFO is cleared on both sides, and a
   codeword whose words were partly written to its slot is abandoned, so its
   slot is left empty. Timelines, slots that were complete, and the RE bus go

@@ -11,7 +11,7 @@ Outline and pins
 
 The outline is an L: a rectangle of W by H with W = 2H, less its north-east
 quadrant, which is left for the cell timing unit. The outline is 270 um by
-135 um (doc/plan.rst, Floorplan). Signal pins lie on two edges only: on M4
+135 um (Plan, Floorplan). Signal pins lie on two edges only: on M4
 on the west edge and on M5 on the south edge, at a 0.5 um pitch.
 
 =============================================  =========  ==============================
@@ -103,7 +103,7 @@ with the clock running. At power-up assert both and release them in either
 order. The codeword port stays closed until both domains are out of reset.
 
 A reset of one domain alone is allowed during traffic. Its effect on the
-ports is given in the interface (doc/interface.rst, Resets). After a core
+ports is given in the Interface (Resets). After a core
 reset, L2 must start again at a packet boundary and send its CELL packets
 again. A core reset closes ``cw_ready`` at the second or third rising edge
 of ``clk_coder`` after ``rst_core_n`` falls, so the coder's flop may sample
@@ -133,7 +133,7 @@ Revisions
 Two revisions of the block are handed over. The base revision ``rsm`` ships
 to current customers. The final revision ``rsm_final`` adds NR coexistence
 reservation: the RESERVE packet (type 5) loads a cell's reserved subframes
-and symbols (doc/interface.rst, Final revision). Both have the same outline,
+and symbols (Interface, Final revision: NR coexistence reservation). Both have the same outline,
 pins, pin order and macro placement, and the same module name ``rsm``, so
 the top takes the views of one revision or the other and needs no other
 change. The base consumes and discards a RESERVE packet as an unknown type.

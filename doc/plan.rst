@@ -7,7 +7,7 @@ grants and configuration from the L2 scheduler, keeps a window of repetition
 timelines, hops each timeline across the narrowbands of its cell, reads its
 codeword, scrambles and modulates it, and hands resource elements to the
 precoder and IFFT neighbor. What is seen at the ports is specified in
-doc/interface.rst. This plan gives the structure, the clocking, the
+the Interface. This plan gives the structure, the clocking, the
 floorplan and the budgets behind it.
 
 The block is implemented flat on ASAP7 at 983.04 MHz, with about 47,000

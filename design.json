@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_coder",
       "+test=scramble",
-      "+test=window"
+      "+test=window",
+      "+test=dmrs"
     ]
   },
   "spec": "doc/interface.rst",

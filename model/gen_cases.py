@@ -347,6 +347,11 @@ def without_dmrs(symbols):
     return {symbol: data for symbol, data in symbols.items() if symbol not in DMRS_SYMBOLS}
 
 
+def re_value(beats, re):
+    word = (beats[re // 4] >> (32 * (re % 4))) & 0xFFFFFFFF
+    return tuple(level - (1 << 16) if level >> 15 else level for level in (word >> 16, word & 0xFFFF))
+
+
 # Scenarios
 
 def basic(case):
@@ -1135,6 +1140,31 @@ def scramble(case):
         result = case.subframe(1, n_abs)
         case.expect(result, hopper, state="sent", nb=[2, 6][(n_abs >> 1) % 2],
                     ended=n_abs == 623)
+    case.end()
+
+
+def dmrs(case):
+    # Send narrowband 3 of cell_id 0 in subframe 21, where c_init is 2 x 2^16 and p0 is 20
+    case.set_cell(0, cell_id=0)
+    case.set_ue(1, reps=1, nb=3, start_sym=1, prb_start=0, prb_num=6)
+    case.codeword(0, 6 * data_res_per_prb(1) * 2)
+    case.sync()
+    entry = case.grant(0, 1, slot=0, start=21)
+    result = case.subframe(0, 21)
+    case.expect(result, entry, state="sent", ended=True)
+
+    # Compare DMRS REs m = 0 to 3 (REs 1, 6, 11 and 13) with the values of TS 36.211
+    plus, minus = 11585, -11585
+    standard = {
+        5: [(plus, minus), (minus, plus), (minus, minus), (plus, minus)],
+        6: [(plus, minus), (minus, minus), (minus, plus), (plus, minus)],
+        12: [(plus, plus), (plus, minus), (plus, minus), (minus, minus)],
+        13: [(minus, plus), (minus, plus), (plus, plus), (minus, minus)],
+    }
+    symbols = symbol_data(result, 3)
+    for symbol, wanted in standard.items():
+        got = [re_value(symbols[symbol], re) for re in (1, 6, 11, 13)]
+        case.require(got == wanted, f"DMRS of symbol {symbol} is {got}, TS 36.211 gives {wanted}")
     case.end()
 
 
@@ -1938,6 +1968,7 @@ SCENARIOS = {
     "reset_coder": reset_coder,
     "scramble": scramble,
     "window": window,
+    "dmrs": dmrs,
 }
 
 

@@ -28,7 +28,8 @@ SYNC_SYMBOLS = (5, 6)
 PBCH_SYMBOLS = (7, 8, 9, 10)
 
 GOLD_OFFSET = 1600
-GOLD_LENGTH = 2112
+MAX_DL_PRBS = 110
+GOLD_LENGTH = 2 * 3 * MAX_DL_PRBS * len(DMRS_SYMBOLS)
 
 TYPE_SUBFRAME = 1
 TYPE_GRANT = 2
@@ -483,7 +484,6 @@ class RsmModel:
         codeword = self.slots[entry.slot].codeword
         scrambler = gold(scrambling_init(ue.rnti, n_abs, settings.blk_len, settings.cell_id))
         dmrs = gold(dmrs_init(n_abs, settings.cell_id))
-        dmrs_offset = 6 * (6 * nb + 2)
         bits_per_re = 4 if ue.qam16 else 2
         position = 0
         grid = {}
@@ -495,9 +495,11 @@ class RsmModel:
                 if kind == "zero":
                     res.append((0, 0))
                 elif kind == "dmrs":
+                    # Take the two bits of r(3 l' N_RB^max + 3 n_PRB + m')
                     m = 3 * (subcarrier // 12) + DMRS_SUBCARRIERS.index(subcarrier % 12)
-                    d0 = dmrs[dmrs_offset + 2 * m]
-                    d1 = dmrs[dmrs_offset + 2 * m + 1]
+                    r = 3 * MAX_DL_PRBS * DMRS_SYMBOLS.index(symbol) + 3 * (6 * nb + 2) + m
+                    d0 = dmrs[2 * r]
+                    d1 = dmrs[2 * r + 1]
                     res.append(((1 - 2 * d0) * QPSK_LEVEL, (1 - 2 * d1) * QPSK_LEVEL))
                 else:
                     if position + bits_per_re > codeword.length:

@@ -578,7 +578,6 @@ module rsm_mapper
   logic dmrs_read;
   logic dmrs_data;
   logic [5:0] read_slot;
-  logic seed_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -600,7 +599,6 @@ module rsm_mapper
     if (launch) begin
       read_slot <= next_slot;
       restore_lane <= chosen_lane;
-      seed_index <= fifo_head + 1'(fifo_count);
     end
     restore_lane_data <= restore_lane;
   end
@@ -715,7 +713,6 @@ module rsm_mapper
   // started narrowband-symbols in output order
   logic [1:0][3:0] ring_nb;
   logic [1:0][3:0] ring_symbol;
-  logic [1:0][30:0] ring_seed;
   logic fifo_tail;
   logic [LANES-1:0] head_select;
   logic [LANES-1:0] second_select;
@@ -788,12 +785,10 @@ module rsm_mapper
       ring_nb[fifo_tail] <= next_nb;
       ring_symbol[fifo_tail] <= next_symbol;
     end
-    if (dmrs_data) begin
-      ring_seed[seed_index] <= ctx_rdata[30:0];
-    end
   end
 
   // pack the beat, DMRS REs from the generator
+  logic dmrs_busy;
   logic [31:0] dmrs_re;
   logic [23:0] head_code;
   logic [127:0] packed_data;
@@ -805,16 +800,32 @@ module rsm_mapper
     end
   end
 
+  // The generator keeps the start of a single symbol, because a symbol starts only after the head has passed beat 8
+  // and no longer needs its own start. The start is loaded with the seed from the context SRAM, while next_nb and
+  // next_symbol still name the started symbol (the scan refills them four cycles after the start at the earliest).
+  //
   // The generator restarts on beat 0 whether or not the beat is taken in this cycle, because its output is only
   // captured with the beat and its state only moves on a take. This keeps the take off the data path.
   rsm_dmrs u_dmrs (
     .clk(clk),
+    .rst_n(rst_n),
+    .load(dmrs_data),
+    .load_nb(next_nb),
+    .load_symbol(next_symbol),
+    .load_seed(ctx_rdata[30:0]),
+    .busy(dmrs_busy),
     .first(head_beat == '0),
     .advance(take),
-    .nb(ring_nb[fifo_head]),
-    .seed(ring_seed[fifo_head]),
     .re(dmrs_re)
   );
+
+  // start ready at beat 0
+  always_ff @(posedge clk) begin
+    if (rst_n && take && head_beat == '0) begin
+      assert (!dmrs_pending && !dmrs_read && !dmrs_data && !dmrs_busy)
+        else $error("DMRS start of the symbol not ready at beat 0");
+    end
+  end
 
   // one I or Q level from its sign and magnitude bits
   function automatic logic [15:0] level(logic negative, logic [1:0] kind, logic outer);

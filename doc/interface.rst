@@ -348,12 +348,13 @@ absolute subframe number, invalid subframes included. Every subframe of a
 block starts the sequence at ``c(0)``, so all repetitions in a block are
 identical and the UE can combine them.
 
-DMRS uses ``d(n) = c(n + 6 p0)`` with ``c_init = ((n_abs mod 10) + 1) x (2
-cell_id + 1) x 2^16``, where ``p0 = 6 nb + 2`` is the narrowband's first PRB.
-Its DMRS REs are numbered ``m = 0 .. 17`` in subcarrier order over all six
-PRBs of the narrowband (three in each), and each of the four DMRS symbols
-starts again at ``m = 0``. A DMRS position outside the allocation is zero,
-but keeps its ``m``.
+DMRS uses ``c_init = ((n_abs mod 10) + 1) x (2 cell_id + 1) x 2^16`` and is
+mapped as for antenna port 7 in 3GPP TS 36.211 (UE-specific reference signals,
+Mapping to resource elements). DMRS symbol ``l' = 0 .. 3`` (symbols 5, 6, 12
+and 13) uses ``d(n) = c(n + 660 l' + 6 p0)``, where ``p0 = 6 nb + 2`` is the
+narrowband's first PRB, and numbers its DMRS REs ``m = 0 .. 17`` in subcarrier
+order over all six PRBs of the narrowband (three in each). A DMRS position
+outside the allocation is zero, but keeps its ``m``.
 
 Throughput and latency
 ----------------------
@@ -524,7 +525,7 @@ Case                                              Outcome
 pattern change while timelines are active         applies from the cell's next SUBFRAME;
                                                   repetitions already counted stand
 reserved symbol on a DMRS symbol                  that symbol is not sent; the other DMRS
-                                                  symbols keep their REs, each from ``m = 0``
+                                                  symbols keep their REs and their own ``l'``
 reserved symbol on a retuning symbol              no further effect; the retuning symbols
                                                   are not sent and do not move
 reserved symbol before ``start_sym``              no effect

@@ -253,14 +253,17 @@ Run                                  Covers
                                      codeword, an invalid first subframe
 ``test=window``                      every entry and slot, lists of 16, random cell
                                      settings, repetition counts with single high bits
+``test=dmrs``                        DMRS of all four DMRS symbols, which the scenario
+                                     checks against values from 3GPP TS 36.211
 ===================================  ===================================================
 
 The RTL carries an assertion on the registered lowest free entry of the
-scheduler. The first-RE latency is checked at the RE bus by a checker bound
-into the mapper (``tb/rsm_first_re_check.sv``). It takes each start from the
-mapper's ``launch`` and ends the count at the first valid beat 0 on
-``re_valid``. The sign-off's bench leaves it out, since that bench may not
-reach inside the design. The first-RE check (``make first_re``,
+scheduler, and one that the DMRS start of a narrowband-symbol is ready when
+its beat 0 is taken. The first-RE latency is checked at the RE bus by a
+checker bound into the mapper (``tb/rsm_first_re_check.sv``). It takes each
+start from the mapper's ``launch`` and ends the count at the first valid
+beat 0 on ``re_valid``. The sign-off's bench leaves it out, since that bench
+may not reach inside the design. The first-RE check (``make first_re``,
 ``scripts/first_re_check.py``) builds the same testbench with the checker
 bound, in a build folder of its own for each revision, runs every run, and
 prints the worst count and the number of starts measured. It fails when a

@@ -59,7 +59,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=basic",
+      "+test=basic +then=dmrs",
       "+test=collide",
       "+test=slots +then=bind_order",
       "+test=oversize",

@@ -25,11 +25,12 @@ power_sources: $(BUILD)/placed.odb
 	python3 scripts/feed_points.py $(BUILD)/placed.def signoff/rsm_power.toml
 
 # Every stage of both revisions from a clean checkout to GDS, then the sign-off command, the own checks and the
-# views of each
+# views of each. The two layouts run side by side from the base floorplan, and each level is checked as soon as its
+# layout is done. The route and ECO stages take turns through a lock, because one detailed route takes about 29 GB.
 SIGNOFF_OUT := build/signoff_full
+SIGNOFF_LOCK := build/route.lock
 signoff:
-	$(MAKE) --no-print-directory finish BUILD=build/rsm CONTINUE_ON_SPREAD=1
-	$(MAKE) --no-print-directory final_layout
+	$(MAKE) --no-print-directory base_floorplan BUILD=build/rsm
 	@mkdir -p $(SIGNOFF_OUT)
 	@level() { \
 	  name=$$1; planned=$$2; build=build/$$name; status=0; \
@@ -42,14 +43,18 @@ signoff:
 	  $(MAKE) --no-print-directory views BUILD=$$build || status=1; \
 	  return $$status; \
 	}; \
-	echo "sign-off, cell count, Vt share, floorplan, scan shift, clock report and views of each level, side by side"; \
-	level rsm 63300 > $(SIGNOFF_OUT)/rsm_checks.log 2>&1 & base=$$!; \
-	level rsm_final 67300 > $(SIGNOFF_OUT)/rsm_final_checks.log 2>&1 & final=$$!; \
+	echo "layouts of both revisions side by side, then the sign-off, cell count, Vt share, floorplan, scan shift, clock report and views of each"; \
+	{ $(MAKE) --no-print-directory finish BUILD=build/rsm CONTINUE_ON_SPREAD=1 ROUTE_LOCK=$(SIGNOFF_LOCK) \
+	    > $(SIGNOFF_OUT)/rsm_flow.log 2>&1 && level rsm 63300 > $(SIGNOFF_OUT)/rsm_checks.log 2>&1; } & base=$$!; \
+	{ $(MAKE) --no-print-directory final_layout ROUTE_LOCK=$(SIGNOFF_LOCK) \
+	    > $(SIGNOFF_OUT)/rsm_final_flow.log 2>&1 && level rsm_final 67300 > $(SIGNOFF_OUT)/rsm_final_checks.log 2>&1; } & final=$$!; \
 	status=0; \
-	wait $$base || status=1; \
-	wait $$final || status=1; \
+	wait $$base || { status=1; failed="$$failed layout or checks (rsm);"; }; \
+	wait $$final || { status=1; failed="$$failed layout or checks (rsm_final);"; }; \
 	for name in rsm rsm_final; do \
-	  echo "== $$name"; tail -40 $(SIGNOFF_OUT)/$$name.log; cat $(SIGNOFF_OUT)/$${name}_checks.log; \
+	  echo "== $$name"; tail -20 $(SIGNOFF_OUT)/$${name}_flow.log; \
+	  test -f $(SIGNOFF_OUT)/$$name.log && tail -40 $(SIGNOFF_OUT)/$$name.log; \
+	  test -f $(SIGNOFF_OUT)/$${name}_checks.log && cat $(SIGNOFF_OUT)/$${name}_checks.log; \
 	done; \
 	echo "own check: final revision's macros against the base floorplan"; \
 	python3 scripts/check_frozen_macros.py build/rsm/base_floorplan.def build/rsm_final/placed.def || status=1; \

@@ -150,7 +150,9 @@ ROUTE_ADJUST_M2 ?= 0.25
 ROUTE_ADJUST_UPPER ?= 0.25
 ROUTE_SETUP_LIMIT ?= 50
 ROUTE_SETUP_MARGIN ?= 15
-ROUTE_HOLD_MARGIN ?= 10
+# Detailed routing took up to 12.4 ps of FF hold from a group against its global route (r38), so the hold repair at
+# global route keeps that and the ECO's 2 ps
+ROUTE_HOLD_MARGIN ?= 16
 # Register clock pins slower than this at SS on global-route parasitics get clock buffers (sign-off: 60 ps at TT)
 ROUTE_CLOCK_SLEW ?= 40
 # Scan registers whose output reaches a load pin slower than this at SS at global route get a stronger drive, in ps
@@ -209,8 +211,12 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 	  ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) \
 	  ROUTE_FLOP_SLEW=$(ROUTE_FLOP_SLEW) ROUTE_SCAN_ENABLE_PINS=$(ROUTE_SCAN_ENABLE_PINS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)
 
+# With ROUTE_LOCK set, the route and ECO stages wait for that lock file, so that two builds route one at a time
+ROUTE_LOCK ?=
+ROUTE_WAIT = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK))
+
 $(BUILD)/route.odb: $(STAMPS)/route
-	$(OPENROAD_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
+	$(ROUTE_WAIT) $(OPENROAD_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
 
 $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FILES) flow/setup.tcl flow/clock_leaves.tcl flow/eco_clock_pins.tcl flow/eco.tcl -- \
@@ -220,7 +226,7 @@ $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(OPENROAD) -log $(BUILD)/logs/eco_clock_pins.log flow/eco_clock_pins.tcl
-	$(OPENROAD_ROUTE) -log $(BUILD)/logs/eco.log flow/eco.tcl
+	$(ROUTE_WAIT) $(OPENROAD_ROUTE) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 $(STAMPS)/finish: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(BUILD)/eco.odb flow/setup.tcl flow/finish.tcl flow/layout_image.py -- THREADS=$(THREADS)

@@ -1992,17 +1992,25 @@ FINAL_SCENARIOS = {
 def bind_order(case):
     # Two entries of one cell wait on one slot, and its codeword completes during the bind scan of
     # the step after they start. The lower entry must bind it at the next step.
+    # A third entry, queried last, binds a slot that was full before the step, which the racing
+    # codeword must leave bindable.
     case.set_cell(0)
     case.set_ue(1, reps=3, nb=2, start_sym=1, rnti=0x0801, prb_start=0, prb_num=1)
     case.set_ue(2, reps=3, nb=11, start_sym=1, rnti=0x0802, prb_start=0, prb_num=1)
+    case.set_ue(3, reps=1, nb=6, start_sym=1, rnti=0x0803, prb_start=0, prb_num=1)
     n_abs = 260
     for delay in BIND_RACE_DELAYS:
+        case.codeword(21, 576)
+        case.sync()
         lower = case.grant(0, 1, slot=20, start=n_abs)
         upper = case.grant(0, 2, slot=20, start=n_abs)
+        ready = case.grant(0, 3, slot=21, start=n_abs + 1)
         for step in range(2):
             result = case.subframe(0, n_abs + step)
             case.expect(result, lower, state="unbound")
             case.expect(result, upper, state="unbound")
+            if step == 1:
+                case.expect(result, ready, state="sent", ended=True)
             # Keep the second SUBFRAME off the word behind the first, so it starts its own step
             if step == 0:
                 case.idle(4)

@@ -213,7 +213,7 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 
 # With ROUTE_LOCK set, the route and ECO stages wait for that lock file, so that two builds route one at a time
 ROUTE_LOCK ?=
-ROUTE_WAIT = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK))
+ROUTE_WAIT = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK) env)
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	$(ROUTE_WAIT) $(OPENROAD_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl

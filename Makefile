@@ -26,7 +26,7 @@ power_sources: $(BUILD)/placed.odb
 
 # Every stage of both revisions from a clean checkout to GDS, then the sign-off command, the own checks and the
 # views of each. The two layouts run side by side from the base floorplan, and each level is checked as soon as its
-# layout is done. The route and ECO stages take turns through a lock, because one detailed route takes about 29 GB.
+# layout is done. Detailed routing takes turns through a lock, because one detailed route takes about 29 GB.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_LOCK := build/route.lock
 signoff:

@@ -230,8 +230,16 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
     puts $report ""
     flush $report
     global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+    set locked [expr {[info exists ::env(ROUTE_LOCK)] && $::env(ROUTE_LOCK) ne ""}]
+    if {$locked} {
+      set route_lock [open "|flock $::env(ROUTE_LOCK) sh -c {echo held; exec cat}" r+]
+      gets $route_lock
+    }
     if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
       lappend failures "detailed routing after the ECO stopped: $message"
+    }
+    if {$locked} {
+      close $route_lock
     }
     set markers [drc_markers $reports/eco_drc.rpt]
     puts $report "DRC markers after the ECO: $markers"

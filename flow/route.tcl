@@ -198,9 +198,20 @@ if {$worst_setup < -$::env(ROUTE_SETUP_LIMIT)} {
     $::env(ROUTE_SETUP_LIMIT)]
 }
 
+# Wait for the route lock that builds side by side share, because detailed routing takes about 29 GB. flock holds
+# it for as long as its cat reads from this process.
+set locked [expr {[info exists ::env(ROUTE_LOCK)] && $::env(ROUTE_LOCK) ne ""}]
+if {$locked} {
+  set route_lock [open "|flock $::env(ROUTE_LOCK) sh -c {echo held; exec cat}" r+]
+  gets $route_lock
+}
+
 # Route in detail
 set detail_start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log -verbose 1
+if {$locked} {
+  close $route_lock
+}
 
 # Check antennas
 # The ASAP7 technology LEF has no antenna rules and the library no diode, so there is nothing to repair.

@@ -562,7 +562,12 @@ stage, which would have covered the 28 ps that r13 lost to routed clock
 wires, left 14,371 functional endpoints short on a trial placement and
 stopped repair at its buffer limit, so the tree stage keeps 10 ps and the
 repair at global route and the ECO take the rest. The SRAM paths, where r13
-lost most, are centred between their two holds instead.
+lost most, are centred between their two holds instead. A hold margin of
+16 ps at global route, to cover the 12.4 ps of FF hold that detailed
+routing took from one group in r38, took 2,753 hold buffers on the base,
+and its detailed route then ran past two hours against r38's 83 minutes
+(r39); the cause of the longer route was not traced, and global route
+keeps 10 ps.
 
 The placement estimate's wire capacitance, compared with the routed
 extraction of r14, is 7% light on signal nets and 3% on clock nets, and
@@ -628,7 +633,16 @@ The ECO stage times SS setup and FF and SS hold on the route stage's
 extraction, and mends what misses by 2 ps with edits that the routing
 survives: faster threshold flavours of the same footprint on failing setup
 paths, a buffer at the load nearest the centre of the loads of each net
-with too slow an edge, and a buffer ahead of each failing hold endpoint.
+with too slow an edge, slower threshold flavours of the same footprint on
+failing hold paths, and a buffer ahead of each hold endpoint that still
+fails. A hold pass moves one cell of each failing path by one flavour step,
+the cell with the most setup slack at SS and only if that slack is at least
+25 ps (the launching register may be that cell, and is the only one on a
+path from a scan output to the next scan input), and times again before
+the next pass. If a pass stops with an error, or the worst hold ends worse
+or setup below its margin, every swap is undone and the report says so. A flavour swap needs no new
+wire, so only a hold miss that swaps cannot close brings the reroute
+below.
 The margin is small because the stage reads the same figures as sign-off:
 on r21 both gave setup +20.0 ps at SS and hold +4.3 ps at FF and +17.6 ps
 at SS. A clock net whose register clock pins are slower than 58 ps at TT gets

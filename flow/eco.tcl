@@ -69,6 +69,19 @@ proc faster_flavour {master} {
   return ""
 }
 
+# The slower flavour of a cell, or nothing
+proc slower_flavour {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
 # The edits run unless ECO=0, which only times the routed database and passes it on.
 # The resizer's own repair is not used: on a routed database read from disk it crashed in the global router's net
 # callback or stopped with RSZ-0074 in r13.
@@ -95,7 +108,7 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   set swapped 0
   foreach pass {1 2 3 4 5 6} {
     set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]]
+      -slack_max $::env(ECO_SETUP_MARGIN)]
     if {![llength $ends]} break
     set pass_swaps 0
     foreach end $ends {
@@ -142,11 +155,91 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
     puts [format "Slew pass %d: %d nets buffered, %d buffers so far" $pass [dict size $loads] [llength $slew_buffers]]
   }
 
-  # Hold: a buffer ahead of each endpoint that misses at FF, chained again while it still misses
+  # Hold: slower flavours on the data cells of each failing path whose setup slack at SS exceeds ECO_HOLD_SWAP_SETUP
+  # A slower flavour of the same footprint needs no new wires, so a hold miss that swaps close is mended without
+  # routing again, which takes over an hour once any new cell is placed.
+  set hold_swapped 0
+  set hold_originals {}
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set swap_error [catch {foreach pass {1 2 3 4} {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_HOLD_MARGIN)]
+    if {![llength $ends]} break
+    # Take one cell for each endpoint in a pass, the one with the most setup slack, so that no path loses more than
+    # one flavour step before it is timed again. The paths' pins are listed before any slack is asked for, because
+    # a timing update drops the paths that are still being read.
+    set paths {}
+    foreach end $ends {
+      set names {}
+      foreach pin [[$end path] pins] {
+        if {![$pin is_top_level_port]} {
+          lappend names [get_full_name $pin]
+        }
+      }
+      lappend paths $names
+    }
+    set swaps {}
+    foreach names $paths {
+      set best ""
+      set best_slack $::env(ECO_HOLD_SWAP_SETUP)
+      foreach name $names {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set cell [$inst getName]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[string match clk* $cell] || [string match delaynet* $cell]} continue
+        # A register may be the launching cell: its slower flavour adds clock-to-output delay, the only delay on a
+        # path from one scan register's output to the next one's scan input
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || [[$inst getMaster] isBlock]} continue
+        set slower [slower_flavour $master]
+        set slack [get_property $pin slack_max]
+        if {$slower eq "" || $slack < $best_slack} continue
+        set best [list $cell $slower]
+        set best_slack $slack
+      }
+      if {$best ne ""} {
+        dict set swaps {*}$best
+      }
+    }
+    dict for {name slower} $swaps {
+      set inst [$block findInst $name]
+      if {![dict exists $hold_originals $name]} {
+        dict set hold_originals $name [[$inst getMaster] getName]
+      }
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+    }
+    set pass_swaps [dict size $swaps]
+    incr hold_swapped $pass_swaps
+    puts [format "Hold swap pass %d: %d failing endpoints, %d cells swapped" $pass [llength $ends] $pass_swaps]
+    if {!$pass_swaps} break
+  }} swap_message]
+  # A swap pass that stops with an error leaves the hold misses to the buffers below, and the report says so
+  if {$swap_error} {
+    puts $report "Hold swaps stopped with an error, and every swap is undone: $swap_message"
+  }
+
+  # Undo every swap if a pass stopped, the worst hold got worse or setup fell below its margin
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {[dict size $hold_originals] && ($swap_error || $hold_after < $hold_before || \
+      ($setup_after < $::env(ECO_SETUP_MARGIN) && $setup_after < $setup_before))} {
+    dict for {name master} $hold_originals {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    puts [format "Hold swaps undone: hold %.1f to %.1f ps, setup %.1f to %.1f ps" $hold_before $hold_after \
+      $setup_before $setup_after]
+    set hold_swapped 0
+  }
+
+  # Hold: a buffer ahead of each endpoint that still misses at FF, chained again while it still misses
   set hold_buffers {}
   foreach pass {1 2 3 4} {
     set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]]
+      -slack_max $::env(ECO_HOLD_MARGIN)]
     if {![llength $ends]} break
     foreach end $ends {
       set pin [$end pin]
@@ -186,8 +279,8 @@ if {$::env(ECO) && ($worst_setup < $::env(ECO_SETUP_MARGIN) || $worst_hold < $::
   if {[catch {check_placement -verbose} message]} {
     lappend failures "illegal placement after the ECO: $message"
   }
-  puts $report [format "ECO: %d clock buffers, %d cells moved to a faster flavour, %d slew buffers, %d hold buffers" \
-    $clock_buffers $swapped [llength $slew_buffers] [llength $hold_buffers]]
+  puts $report [format "ECO: %d clock buffers, %d cells moved to a faster flavour, %d to a slower one, %d slew buffers, %d hold buffers" \
+    $clock_buffers $swapped $hold_swapped [llength $slew_buffers] [llength $hold_buffers]]
   puts $report ""
 
   # A dry run stops here, with the new cells listed, and writes no database

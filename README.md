@@ -142,8 +142,16 @@ whose RTL is frozen.
 The RTL was frozen at 4699524. Changes after the freeze, each with its
 reason in its commit: the command and codeword inputs registered at the pin
 and the resets reaching only their synchronizers (r13's worst path and the
-review's F1 and F6), and the first-RE latency counters moved out of the RTL
-into a bound checker in `tb/` (F2).
+review's F1 and F6), the first-RE latency counters moved out of the RTL
+into a bound checker in `tb/` (F2), and, after release 1.0, four mends in
+both revisions (B1 to B4): a codeword that completes during a step's bind
+scan binds from the next step, lower entry first; each DMRS symbol takes
+its own `l'` of 3GPP TS 36.211; a core reset closes `cw_ready` only at
+`clk_coder` edges; and the shift mode times `scan_en` and `scan_mode`.
+Each has a case in the testbench that fails on release 1.0's RTL
+(`bind_order`, `dmrs`, `reset_ready`, each run behind an existing case with
+`+then`, since a testbench takes at most twelve runs) or, for the last, the
+sign-off's timing of the shift mode.
 
 ## Release 1.1, in progress
 
@@ -152,10 +160,12 @@ targets (the plan, Clock trees; review rows K1 to K8). Every `clk_core`
 gate takes the `ICGx4` (SLVT) cell and each gate with more than 40
 registers is cloned (133 clones), a `BUFx16f` buffers the clock beside its
 pin, SRAM clock buffers stay off the trunk, and the route stage's clock
-leaf repair leaves gates on their net. The RTL is unchanged. r38 is a
-`make signoff` of 79ece8a from a clean clone into an empty build folder;
-it built the base to its GDS and routed the final revision, and was
-stopped in the final revision's ECO stage (below), so it made no release.
+leaf repair leaves gates on their net. r38 is a `make signoff` of 79ece8a
+from a clean clone into an empty build folder, with release 1.0's RTL; it
+built the base to its GDS and routed the final revision, and was stopped
+in the final revision's ECO stage (below), so it made no release. The RTL
+has since taken the four mends B1 to B4 (above), and the layouts of both
+revisions, which have not been signed off with them, must be made again.
 
 | Figure (at SS unless named) | r34 base | r38 base | r34 final | r38 final |
 |---|---|---|---|---|
@@ -239,7 +249,7 @@ revision's macros against the base floorplan.
 | `make final_src` | the final revision's sources: a copy of `rtl/` and `tb/` in `build/final/src` with `eco/final.patch` applied and the new files of `eco/rtl` |
 | `make final_sim` | builds the final revision's testbench and runs every run of `design_final.json` |
 | `make base_floorplan` | the base's floorplan database (die, pins, macros, power grid) for the final revision |
-| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of the two levels side by side, the first-RE check of both, and the check that each clock stage left no port register outside the spread (the stages go on past such a register so that one run lists every miss; the make then fails and names the check); r34 took 5 hours 13 minutes on a 15-core machine that it shared for part of the time: 2 hours 15 minutes for the base to the GDS, 2 hours 16 minutes for the final revision, and 42 minutes for the two sign-offs, own checks and views side by side (r32, alone on the machine: 4 hours 38 minutes); at 79ece8a the base took 1 hour 58 minutes and the final revision's ECO stage routes the whole design again after two hold buffers, which brings the make to about seven hours (r38); detailed routing needs about 30 GB |
+| `make signoff` | every stage of both revisions from a clean checkout to GDS, then `signoff run`, the own checks and the views of each level, the first-RE check of both, and the check that each clock stage left no port register outside the spread (the stages go on past such a register so that one run lists every miss; the make then fails and names the check); the two layouts run side by side once the base floorplan is made, their route and ECO stages one at a time (a lock on `build/route.lock`, since detailed routing needs about 30 GB), and each level's sign-off, own checks and views start as soon as its own layout is done; r34 took 5 hours 13 minutes with the layouts one after the other, and r38 stopped at about seven hours' pace in the final revision's ECO reroute |
 
 The build folder is `build/`; make it a link to a cache folder if you want
 builds to outlive a checkout.

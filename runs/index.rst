@@ -81,6 +81,9 @@ r36    b0550b6     global route        +18.5     0            0        9.8    0 
 r37    5a96f98 *   detailed route      +23.6     0            0        2.3    \-        1    \-        base: 293.6 ps, spread 89.4; 1 M2 marker
 r38    79ece8a     whole sign-off      +26.7     0            0        4.5    \-        0    10,696    base, make signoff build: PASS, 293.3 ps
 r38    79ece8a     detailed route      +22.4     0            0        -2.6   \-        0    \-        final: 314.5 ps, spread 76.5; stopped in ECO
+r39    abe718f     global route        +16.8     0            0        6.6    \-        \-   \-        base, mends B1-B4: hold margin 16, 2,753 bufs
+r39    abe718f     detailed route      \-        \-           \-       \-     \-        \-   \-        base: over 140 min, machine shut down
+r39    6a89e88     global route        +15.8     0            0        6.1    \-        \-   \-        final: stopped before detailed route
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -118,7 +121,9 @@ rebuilt tree at global route, the final revision twice), r37_base_routed.rst
 (the rebuilt tree's base routed in detail, its ECO and clock figures).
 r38_release_run.rst (``make signoff`` of 79ece8a from a clean clone: the
 base built and signed off, the final revision routed, the make stopped in
-the final revision's ECO reroute). r18 (final revision) is a clean
+the final revision's ECO reroute). r39_mended_rtl_to_global_route.rst (both
+revisions with the mends B1 to B4 to global route, a hold margin of 16 ps at
+global route, and the base's detailed route cut off). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

@@ -203,9 +203,14 @@ The final revision's route ended with two hold misses at FF (-2.6 ps on
 buffers and then routes the whole design again from its guides, which
 would have taken r38 to about seven hours; the make was stopped there, so
 its sign-off of both levels, own checks and views did not run and nothing
-was recorded. Before the next `make signoff`, either the route stage must
-keep hold margin for what detailed routing takes (about 12 ps here) or the
-ECO must route only the nets that it touched.
+was recorded. r39 laid out both revisions with the mends B1 to B4 and a
+hold margin of 16 ps at global route, to cover what detailed routing had
+taken: the base took 2,753 hold buffers there, and its detailed route ran
+past two hours and 20 minutes before the machine was shut down, so the
+make did not complete (`runs/r39_mended_rtl_to_global_route.rst`). The
+margin is back at 10 ps, and the ECO stage now tries slower threshold
+flavours of the same footprint on failing hold paths before any hold
+buffer, since a flavour swap needs no new wire and no reroute.
 
 Against release 1.0 on the base, every row of the targets table is met,
 and setup, slew, port registers, insertion, spread, clock-pin slew and IR

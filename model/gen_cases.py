@@ -1998,19 +1998,32 @@ def bind_order(case):
     case.set_ue(1, reps=3, nb=2, start_sym=1, rnti=0x0801, prb_start=0, prb_num=1)
     case.set_ue(2, reps=3, nb=11, start_sym=1, rnti=0x0802, prb_start=0, prb_num=1)
     case.set_ue(3, reps=1, nb=6, start_sym=1, rnti=0x0803, prb_start=0, prb_num=1)
+    # Four more such entries in each step, on slots that take turns over every slot but the racing one,
+    # so that the racing codeword must leave each slot of the store bindable
+    for ue, nb in ((4, 7), (5, 8), (6, 9), (7, 10)):
+        case.set_ue(ue, reps=1, nb=nb, start_sym=1, rnti=0x0800 + ue, prb_start=0, prb_num=1)
+    other_slots = [slot for slot in range(SLOTS) if slot not in (20, 21)]
+    turn = 0
     n_abs = 260
     for delay in BIND_RACE_DELAYS:
+        more_slots = [other_slots[(turn + k) % len(other_slots)] for k in range(4)]
+        turn += 4
         case.codeword(21, 576)
+        for slot in more_slots:
+            case.codeword(slot, 576)
         case.sync()
         lower = case.grant(0, 1, slot=20, start=n_abs)
         upper = case.grant(0, 2, slot=20, start=n_abs)
         ready = case.grant(0, 3, slot=21, start=n_abs + 1)
+        more = [case.grant(0, ue, slot=slot, start=n_abs + 1) for ue, slot in zip((4, 5, 6, 7), more_slots)]
         for step in range(2):
             result = case.subframe(0, n_abs + step)
             case.expect(result, lower, state="unbound")
             case.expect(result, upper, state="unbound")
             if step == 1:
                 case.expect(result, ready, state="sent", ended=True)
+                for entry in more:
+                    case.expect(result, entry, state="sent", ended=True)
             # Keep the second SUBFRAME off the word behind the first, so it starts its own step
             if step == 0:
                 case.idle(4)

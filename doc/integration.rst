@@ -51,44 +51,34 @@ inside it, so the top balances its tree to each clock pin with the insertion
 below taken as that pin's latency.
 
 Insertion delay from the clock pin to the registers, on the routed base
-revision (r21, and the same in r27, r32 and r34, extracted parasitics; ``make
-clock_report``), in ps:
+revision (r40, extracted parasitics; ``make clock_report``), in ps:
 
 =============  ======  =========  =====  =================================
 Clock          Corner  Insertion  Skew   Port registers against the mean
 =============  ======  =========  =====  =================================
-``clk_core``   SS      392.1      111.3  -18.6 to +30.1
-``clk_core``   TT      298.9      82.2   -15.4 to +27.9
-``clk_core``   FF      248.2      67.0   -14.2 to +26.2
-``clk_coder``  SS      171.5      11.3   0.0 to +5.2
-``clk_coder``  TT      128.9      11.7   0.0 to +6.7
-``clk_coder``  FF      105.7      12.5   0.0 to +7.4
+``clk_core``   SS      298.0      74.9   -11.6 to +31.7
+``clk_core``   TT      235.7      57.0   -9.1 to +24.0
+``clk_core``   FF      201.6      47.4   -7.6 to +19.9
+``clk_coder``  SS      167.6      22.2   -15.0 to 0.0
+``clk_coder``  TT      126.2      15.6   -9.8 to 0.0
+``clk_coder``  FF      103.7      13.0   -7.3 to 0.0
 =============  ======  =========  =====  =================================
 
-r17, routed without the route stage's clock-leaf buffers, read 388.4 ps at
-SS with a skew of 95.1 ps and port registers within -16.5 to +12.9 ps; the
-route stage of r21 adds clock-leaf buffers at global route; how much of
-the wider spread they cause was not measured.
-
-The final revision, routed (r34, extracted parasitics; r34's route took
-the same branch as r26's, which read 399.7 ps of insertion and 125.7 ps of
-skew at SS; r32's other branch read 400.1 ps and 128.7 ps), in ps:
+The final revision, routed (r40, extracted parasitics), in ps:
 
 =============  ======  =========  =====  =================================
 Clock          Corner  Insertion  Skew   Port registers against the mean
 =============  ======  =========  =====  =================================
-``clk_core``   SS      399.7      125.8  -22.1 to +16.2
-``clk_core``   TT      306.0      111.8  -18.8 to +13.8
-``clk_core``   FF      255.1      105.6  -17.2 to +12.5
-``clk_coder``  SS      171.7      23.9   -16.9 to 0.0
-``clk_coder``  TT      128.9      17.0   -11.4 to 0.0
-``clk_coder``  FF      105.4      13.5   -8.5 to 0.0
+``clk_core``   SS      303.0      82.9   -10.3 to +26.2
+``clk_core``   TT      239.2      64.5   -9.1 to +20.3
+``clk_core``   FF      204.1      54.2   -8.5 to +17.5
+``clk_coder``  SS      169.2      22.6   -15.8 to 0.0
+``clk_coder``  TT      127.2      16.9   -10.9 to 0.0
+``clk_coder``  FF      104.1      14.2   -8.4 to 0.0
 =============  ======  =========  =====  =================================
 
-The base figures were measured again in r26 on the same routed database,
-and in r27, r32 and r34 on bases rebuilt from nothing, and read the same. The
-worst hold slack inside the block is +4.3 ps at FF in the base and +3.6 ps
-in the final revision (r34; +2.9 ps in r32, +3.0 ps in r30b, +3.1 ps in r26). Flat timing at a top can
+The worst hold slack inside the block is +3.6 ps at FF in the base and
++2.1 ps in the final revision (r40). Flat timing at a top can
 read hold inside a block a few ps worse than the block alone, so time the
 block's hold paths flat before you rely on its model.
 
@@ -123,9 +113,9 @@ via stack at every crossing. The static IR drop limit of 3% per rail is
 shared between the levels, because the drops add: the block is designed for
 1.5% from those feed points, which leaves 1.5% for the SoC's own mesh down
 to M8. The sign-off's static analysis of the routed base, fed at those
-crossings, reads 8.05 mV on VSS, 1.15% of 0.7 V, and 6.79 mV on VDD (r21, as r17, r32 and r34),
-at 69.9 mW, and for the final revision 8.92 mV on VSS (1.27%) and 6.83 mV on
-VDD at 71.0 mW (r26, r30b, r32, r34).
+crossings, reads 7.95 mV on VSS, 1.14% of 0.7 V, and 6.79 mV on VDD at 70.6 mW,
+and for the final revision 8.58 mV on VSS (1.23%) and 6.81 mV on VDD at
+71.4 mW (r40).
 
 Revisions
 ---------
@@ -159,22 +149,20 @@ SPEF                 extracted parasitics of the final layout, one file
 SDC                  ``func`` and ``shift`` constraints of the block
 ===================  ============================================
 
-The views of both revisions were built by ``make views`` in r26, again
-in r27 (base) and r30b (final revision), and in r32 and r34 from a clean clone,
-each time with the same counts, and read back: the LEF abstract and the TT model into OpenROAD beside a small
-top that instantiates the block (270.0 x 135.0 um, 335 pins, 341 model
-pins, 483 timing groups, for each revision), and the netlist with the three
-SPEF files into OpenSTA (base 318,063 cells and 68,658 nets, final revision
-306,385 cells and 71,673 nets, fill included).
+The views of both revisions were built by ``make views`` in r40 and read
+back: the LEF abstract and the TT model into OpenROAD beside a small top
+that instantiates the block (270.0 x 135.0 um, 335 pins, 341 model pins,
+483 timing groups, for each revision), and the netlist with the three SPEF
+files into OpenSTA (base 313,889 cells and 69,590 nets, final revision
+302,724 cells and 72,770 nets, fill included).
 
-OpenSTA reports 1,230 drivers without parasitics in the base's SPEF and
-1,258 in the final revision's (r27, r30b, r32, r34). Each of them drives no load, so
-no timed net lacks its parasitics. They are the load cells that the clock
-tree builder adds to balance its leaves (1,111 in the base, 1,139 in the
-final revision), 87 read-data bits of the SRAMs that the design does not
-use (85 on the two repetition-state SRAMs, 2 on the context SRAM), and 32
-buffers, eight in each lane, that synthesis placed on the lane's kept nets
-``rd_word_hold`` and ``requests_hold`` and that nothing reads.
+OpenSTA reports 1,106 drivers without parasitics in the base's SPEF and
+1,104 in the final revision's (r40). In release 1.0's views (r34) each such
+driver drove no load: the load cells that the clock tree builder adds to
+balance its leaves, 87 read-data bits of the SRAMs that the design does not
+use, and 32 buffers, eight in each lane, that synthesis placed on the
+lane's kept nets ``rd_word_hold`` and ``requests_hold`` and that nothing
+reads. r40's were counted and not taken apart again.
 
 The Liberty views are written in one session per corner, because with
 several corners loaded the fast view takes the slow clock-to-output and

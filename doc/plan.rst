@@ -512,6 +512,11 @@ revision; at FF the port registers stayed within 11.0 ps. Routing moved the
 mean by -3.9 ps (base) and -5.5 ps (final revision) from the tree stage,
 and the spread by +6.6 and +16.9 ps. The final revision misses the 300 ps
 mean by 14.5 ps, its tree stage's overshoot less what routing took off.
+With the mends B1 to B4 in the RTL, r40, the make signoff of release 1.1,
+reads 298.0 ps, 74.9 ps and -11.6 to +31.7 ps on the base, and 303.0 ps,
+82.9 ps and -10.3 to +26.2 ps on the final revision, routed and extracted
+at SS: the base misses the port-register target by 1.7 ps and the final
+revision the mean by 3.0 ps.
 
 Release 1.0's tree (r34) differed in three ways. The gates kept their
 ``ICGx1`` (LVT) cell and were not cloned, and the tree's root buffer stood

@@ -84,6 +84,8 @@ r38    79ece8a     detailed route      +22.4     0            0        -2.6   \-
 r39    abe718f     global route        +16.8     0            0        6.6    \-        \-   \-        base, mends B1-B4: hold margin 16, 2,753 bufs
 r39    abe718f     detailed route      \-        \-           \-       \-     \-        \-   \-        base: over 140 min, machine shut down
 r39    6a89e88     global route        +15.8     0            0        6.1    \-        \-   \-        final: stopped before detailed route
+r40    746044e     whole sign-off      +13.3     0            0        3.6    \-        0    10,721    base, make signoff: PASS, 298.0 ps, 2 swaps
+r40    746044e     whole sign-off      +15.2     0            0        2.1    \-        0    11,143    final: PASS, 303.0 ps, 1 hold swap
 =====  ==========  ==================  ========  ===========  =======  =====  ========  ===  ========  ===================================
 
 A commit marked * is the nearest one: the run was made on the working
@@ -123,7 +125,9 @@ r38_release_run.rst (``make signoff`` of 79ece8a from a clean clone: the
 base built and signed off, the final revision routed, the make stopped in
 the final revision's ECO reroute). r39_mended_rtl_to_global_route.rst (both
 revisions with the mends B1 to B4 to global route, a hold margin of 16 ps at
-global route, and the base's detailed route cut off). r18 (final revision) is a clean
+global route, and the base's detailed route cut off). r40_release_run.rst
+(``make signoff`` of 746044e from a clean clone: SIGNOFF PASS on both levels,
+release 1.1). r18 (final revision) is a clean
 clone of 8d6960a, built to its clock trees and, with the route stage of
 cb1a530, to global routing.
 From r11 on, hold is at FF after the clock trees. From r14 on, WNS, TNS and

@@ -19,8 +19,10 @@ the base floorplan (0 of 11 differ), the four-state reset simulation (622
 cycles), the first-RE check (base 11 cycles over 13,354 starts, final
 revision 12 over 15,400) and no port register outside the spread at
 either clock stage. ``--record`` wrote both levels' figures to
-``runs/signoff.csv``. ``signoff run --release`` was not run on these
-builds.
+``runs/signoff.csv``. After the make, ``signoff run signoff/<level>.toml
+--release -j 5`` ran on both builds side by side, from 07:09 to 07:53:
+SIGNOFF PASS on the base (29 checks) and the final revision (30), the
+``record`` check among them, comparing with the figures just recorded.
 
 The base reached its GDS at 04:41 (2 hours 11 minutes). The final
 revision's layout ran beside it and waited at the route lock from about

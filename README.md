@@ -17,7 +17,9 @@ signoff` of that commit from a clean clone into an empty build folder,
 with an empty home directory, which built both revisions from nothing,
 signed each off, ran every own check and wrote and read back the views of
 both, in 4 hours 37 minutes (`runs/r40_release_run.rst`). Both verdicts are
-SIGNOFF PASS; `signoff run --release` was not run on r40's builds. The
+SIGNOFF PASS, and `signoff run --release`, run on r40's builds after the
+make, passed on both (29 checks on the base, 30 on the final revision,
+`record` among them against the figures that r40 recorded). The
 commits after 746044e change the testbench case `bind_order` (e138a08:
 four more entries in its racing step, after r40's mutant check showed a
 survivor there), documents, run records and the recorded sign-off figures
@@ -96,8 +98,8 @@ try next: `clk_core` insertion (the final revision at 303.0 ps), the spread over
 The rebuilt clock stage (every `clk_core` gate an `ICGx4` in SLVT, cloned
 above 40 registers; a `BUFx16f` beside the clock pin; SRAM clock buffers
 off the trunk) brings the insertion and the spread under the plan's
-budgets on the base. Its SLVT gates raise the SLVT share by about half a
-point, far below the 32% limit. The base's setup margin at SS is 6.7 ps
+budgets on the base. Its SLVT gates raise the SLVT share by 0.5 points on the
+base and 0.1 on the final revision, far below the 32% limit. The base's setup margin at SS is 6.7 ps
 smaller than release 1.0's, with the mends in the RTL; the worst path runs
 from a window entry's narrowband to the narrowband claim.
 
